@@ -1,0 +1,61 @@
+// Sizes and number formats shared by the top and the tile
+package seaspray_pkg;
+
+  // multiply-accumulate lanes per tile
+  localparam int LANES = 4;
+
+  // grid
+  localparam int TILES = 16;
+  localparam int LAYERS = 3;
+  localparam int GRID = 32;
+  localparam int BAND_ROWS = 2;
+  localparam int POINTS_PER_BAND = LAYERS * BAND_ROWS * GRID;
+  localparam int TAPS = 75;
+  localparam int ITERATIONS = 8;
+
+  // number formats
+  localparam int VECTOR_WIDTH = 24;
+  localparam int VECTOR_FRACTION = 20;
+  localparam int WEIGHT_WIDTH = 18;
+  localparam int WEIGHT_FRACTION = 16;
+  localparam int TAP_WEIGHT_WIDTH = 19;
+  localparam int SLOPE_WIDTH = 16;
+  localparam int SLOPE_FRACTION = 12;
+  localparam int STEP_WIDTH = 24;
+  localparam int DOT_WIDTH = 64;
+  localparam int RHS_SUM_WIDTH = 40;
+
+  // bank row fields
+  localparam int BANK_WIDTH = 128;
+  localparam int BANK_ADDRESS_WIDTH = 8;
+  localparam int FIELD_X = 0;
+  localparam int FIELD_R = 24;
+  localparam int FIELD_P = 48;
+  localparam int FIELD_Q = 72;
+  localparam int FIELD_B = 96;
+  localparam int FIELD_PUPIL = 120;
+
+  // weight memory
+  localparam int WEIGHT_WORDS = 128;
+  localparam int WEIGHT_ADDRESS_WIDTH = 7;
+  localparam int WEIGHT_WORD_WIDTH = 64;
+  localparam int STENCIL_BASE = 80;
+  localparam int SLOPE_WORD_BASE = 96;
+
+  // slope frames
+  localparam int SENSORS = 6;
+  localparam int SLOPE_MAP = 26;
+  localparam int FRAME_BEATS = 2028;
+  localparam int FRAME_WORDS = 507;
+  localparam int SLOPE_WORD_WIDTH = 256;
+  localparam int RHS_SLOPES = 13;
+  localparam int RHS_WIDTH = RHS_SLOPES * SLOPE_WIDTH;
+
+  // estimate stream
+  localparam int ESTIMATE_BEATS = 768;
+
+  // scan chains
+  localparam int SCAN_CHAINS = 16;
+  localparam int TILE_SCAN_CHAINS = 2;
+
+endpackage
