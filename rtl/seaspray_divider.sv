@@ -1,13 +1,15 @@
-// Step-size division: quotient = numerator * 2**20 / denominator, truncated toward zero and clamped to 24 bits.
-// Two cycles take the magnitudes and check for overflow, then twelve radix-4 iterations give 24 quotient
-// bits. A quotient of 2**24 or more is known before the iterations, from |n| >= 16 |d|.
+// Step-size division div(n, d): n * 2**20 / d, truncated toward zero and clamped to 24 bits. The operands
+// come as a and b, and swap picks div(a, b) or div(b, a), so that the choice is made after the magnitudes
+// are taken. Two cycles take the magnitudes and check for overflow, then twelve radix-4 iterations
+// give 24 quotient bits. A quotient of 2**24 or more is known before the iterations, from |n| >= 16 |d|.
 module seaspray_divider (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        stall,
   input  logic        start,
-  input  logic [63:0] numerator,
-  input  logic [63:0] denominator,
+  input  logic        swap,
+  input  logic [63:0] operand_a,
+  input  logic [63:0] operand_b,
   output logic        done,
   output logic [23:0] quotient,
   output logic        saturated
@@ -31,12 +33,18 @@ module seaspray_divider (
     end
   end
 
+  logic [63:0] magnitude_a;
+  logic [63:0] magnitude_b;
+
+  assign magnitude_a = operand_a[63] ? -operand_a : operand_a;
+  assign magnitude_b = operand_b[63] ? -operand_b : operand_b;
+
   always_ff @(posedge clk) begin
     if (!stall && start) begin
-      negative <= numerator[63] ^ denominator[63];
-      zero <= (numerator == '0) | (denominator == '0);
-      numerator_magnitude <= numerator[63] ? -numerator : numerator;
-      denominator_magnitude <= denominator[63] ? -denominator : denominator;
+      negative <= operand_a[63] ^ operand_b[63];
+      zero <= (operand_a == '0) | (operand_b == '0);
+      numerator_magnitude <= swap ? magnitude_b : magnitude_a;
+      denominator_magnitude <= swap ? magnitude_a : magnitude_b;
     end
   end
 
@@ -44,6 +52,8 @@ module seaspray_divider (
   logic                       setup_negative;
   logic                       setup_zero;
   logic                       overflow;
+  logic [63:0]                divisor;
+  logic [64:0]                divisor_triple;
   logic [REMAINDER_WIDTH-1:0] divisor_1;
   logic [REMAINDER_WIDTH-1:0] divisor_2;
   logic [REMAINDER_WIDTH-1:0] divisor_3;
@@ -52,9 +62,9 @@ module seaspray_divider (
   assign numerator_high = numerator_magnitude >> 4;
 
   // The dividend is |n| * 2**20. Its bits above the 24 quotient bits, |n| >> 4, are the first partial
-  // remainder, and the 24 bits below ({|n|[3:0], 20'b0}) are shifted in two at a time.
+  // remainder. The 24 bits below are |n|[3:0] and 20 zeros, shifted in two at a time.
   logic [63:0]                remainder;
-  logic [23:0]                dividend_low;
+  logic [3:0]                 dividend_low;
   logic [23:0]                quotient_bits;
   logic [3:0]                 iteration;
   logic                       running;
@@ -64,13 +74,16 @@ module seaspray_divider (
       setup_negative <= negative;
       setup_zero <= zero;
       overflow <= numerator_high >= denominator_magnitude;
-      divisor_1 <= REMAINDER_WIDTH'(denominator_magnitude);
-      divisor_2 <= REMAINDER_WIDTH'(denominator_magnitude) << 1;
-      divisor_3 <= REMAINDER_WIDTH'(denominator_magnitude) + (REMAINDER_WIDTH'(denominator_magnitude) << 1);
+      divisor <= denominator_magnitude;
+      divisor_triple <= {1'b0, denominator_magnitude} + {denominator_magnitude, 1'b0};
     end
   end
 
   // Radix-4 iterations
+  assign divisor_1 = {2'b00, divisor};
+  assign divisor_2 = {1'b0, divisor, 1'b0};
+  assign divisor_3 = {1'b0, divisor_triple};
+
   logic [REMAINDER_WIDTH-1:0] shifted;
   logic [REMAINDER_WIDTH:0]   difference_1;
   logic [REMAINDER_WIDTH:0]   difference_2;
@@ -79,7 +92,7 @@ module seaspray_divider (
   logic [63:0]                remainder_next;
 
   always_comb begin
-    shifted = {remainder, dividend_low[23:22]};
+    shifted = {remainder, dividend_low[3:2]};
     difference_1 = {1'b0, shifted} - {1'b0, divisor_1};
     difference_2 = {1'b0, shifted} - {1'b0, divisor_2};
     difference_3 = {1'b0, shifted} - {1'b0, divisor_3};
@@ -120,7 +133,7 @@ module seaspray_divider (
     if (!stall) begin
       if (magnitude_valid) begin
         remainder <= numerator_high;
-        dividend_low <= {numerator_magnitude[3:0], 20'd0};
+        dividend_low <= numerator_magnitude[3:0];
       end else if (running) begin
         remainder <= remainder_next;
         dividend_low <= dividend_low << 2;

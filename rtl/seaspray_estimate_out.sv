@@ -1,7 +1,7 @@
 // Estimate output: stages each bank row of x_out and sends it as four beats on the estimate stream.
 // A captured row moves from the staging register into a two-row buffer, which the output register
-// drains one beat a cycle while est_ready is high. The stall request is raised while all three rows
-// (staging and buffer) are taken, which leaves room for the one row the sequencer can still issue.
+// drains one beat a cycle while est_ready is high. When the rows back up, est_stall_req stops the
+// sequencer before a row could be lost.
 module seaspray_estimate_out
   import seaspray_pkg::*;
 (
@@ -109,7 +109,10 @@ module seaspray_estimate_out
     end
   end
 
-  // Stall request while staging and buffer are all full
+  // The request is raised while the staging register and both buffer rows are full. A capture is taken
+  // only when the request was low in the cycle before, and captures are never back to back, so a capture
+  // always finds the staging register empty or moving. At full rate (a row every four cycles, est_ready
+  // high) a row stays for five cycles, so no more than two rows are held and the request stays low.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       est_stall_req <= 1'b0;
@@ -118,7 +121,7 @@ module seaspray_estimate_out
     end
   end
 
-  // Frame end. The notice to the sequencer is held through a stall, so the frozen sequencer sees it once.
+  // Frame end
   logic last_accepted;
 
   assign last_accepted = est_valid & est_ready & est_last;
@@ -129,7 +132,7 @@ module seaspray_estimate_out
       est_frame_done <= 1'b0;
     end else begin
       frame_done <= last_accepted;
-      est_frame_done <= last_accepted | (est_frame_done & stall);
+      est_frame_done <= last_accepted;
     end
   end
 

@@ -31,6 +31,7 @@ module seaspray_slope_ingress
   input  logic [3:0]   write_ready
 );
 
+  // Two words let one word wait for its port while the next is completed.
   localparam int BUFFER_WORDS = 2;
   localparam logic [10:0] LAST_BEAT = 11'(FRAME_BEATS - 1);
 

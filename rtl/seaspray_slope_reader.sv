@@ -41,8 +41,8 @@ module seaspray_slope_reader
   logic [4:0]         row;
   logic               axis;
   logic [1:0]         block;
-  logic [12:0]        row_base;
-  logic [12:0]        axis_base;
+  logic [11:0]        row_base;
+  logic [11:0]        axis_base;
   logic signed [6:0]  first_column;
   logic signed [6:0]  start_column;
   logic signed [6:0]  row_offset;
@@ -67,8 +67,9 @@ module seaspray_slope_reader
         row <= '0;
         axis <= 1'b0;
         block <= '0;
-        row_base <= 13'(reader_sensor * SENSOR_SLOPES);
-        axis_base <= 13'(reader_sensor * SENSOR_SLOPES);
+        // Every row starts on an even slope, so the bases are kept in pairs of slopes.
+        row_base <= 12'(reader_sensor * SENSOR_SLOPES / 2);
+        axis_base <= 12'(reader_sensor * SENSOR_SLOPES / 2);
         // first column of block 0 is -ox - 1
         start_column <= {~reader_ox[5], ~reader_ox};
         first_column <= {~reader_ox[5], ~reader_ox};
@@ -81,12 +82,12 @@ module seaspray_slope_reader
         first_column <= start_column;
         if (!axis) begin
           axis <= 1'b1;
-          axis_base <= row_base + 13'(AXIS_SLOPES);
+          axis_base <= row_base + 12'(AXIS_SLOPES / 2);
         end else begin
           axis <= 1'b0;
           row <= row + 5'd1;
-          row_base <= row_base + 13'(SLOPE_MAP);
-          axis_base <= row_base + 13'(SLOPE_MAP);
+          row_base <= row_base + 12'(SLOPE_MAP / 2);
+          axis_base <= row_base + 12'(SLOPE_MAP / 2);
         end
       end
     end
@@ -107,9 +108,9 @@ module seaspray_slope_reader
     column = 8'(first_column);
     end_column = column + 8'sd12;
     beat_any = (column <= LAST_COLUMN) & (end_column >= 8'sd0);
-    first_word = 9'((axis_base + ((column < 8'sd0) ? 13'd0 : 13'(column))) >> 4);
-    last_word = 9'((axis_base + ((end_column > LAST_COLUMN) ? 13'(LAST_COLUMN) : 13'(end_column))) >> 4);
-    beat_rotate = axis_base[4:0] + 5'(column);
+    first_word = 9'(({axis_base, 1'b0} + ((column < 8'sd0) ? 13'd0 : 13'(column))) >> 4);
+    last_word = 9'(({axis_base, 1'b0} + ((end_column > LAST_COLUMN) ? 13'(LAST_COLUMN) : 13'(end_column))) >> 4);
+    beat_rotate = {axis_base[3:0], 1'b0} + 5'(column);
     for (int j = 0; j < RHS_SLOPES; j++) begin
       beat_mask[j] = (column + 8'(j) >= 8'sd0) & (column + 8'(j) <= LAST_COLUMN);
       slope_position = beat_rotate + 5'(j);
@@ -117,143 +118,181 @@ module seaspray_slope_reader
     end
   end
 
-  logic         p_valid;
-  logic         p_last;
-  logic         p_any;
-  logic [8:0]   p_first_word;
-  logic [8:0]   p_last_word;
-  logic [4:0]   p_rotate;
-  logic [12:0]  p_mask;
-  logic [12:0]  p_high;
-  logic         p_axis;
-  logic [1:0]   p_block;
-  logic [6:0]   p_row;
+  logic         address_valid;
+  logic         address_last;
+  logic         address_any;
+  logic [8:0]   address_first_word;
+  logic [8:0]   address_last_word;
+  logic [4:0]   address_rotate;
+  logic [12:0]  address_mask;
+  logic [12:0]  address_high;
+  logic         address_axis;
+  logic [1:0]   address_block;
+  logic [6:0]   address_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      p_valid <= 1'b0;
+      address_valid <= 1'b0;
     end else if (!stall) begin
-      p_valid <= active;
+      address_valid <= active;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!stall && active) begin
-      p_last <= last_beat;
-      p_any <= beat_any;
-      p_first_word <= first_word;
-      p_last_word <= last_word;
-      p_rotate <= beat_rotate;
-      p_mask <= beat_mask;
-      p_high <= beat_high;
-      p_axis <= axis;
-      p_block <= block;
-      p_row <= 7'(row) + row_offset;
+      address_last <= last_beat;
+      address_any <= beat_any;
+      address_first_word <= first_word;
+      address_last_word <= last_word;
+      address_rotate <= beat_rotate;
+      address_mask <= beat_mask;
+      address_high <= beat_high;
+      address_axis <= axis;
+      address_block <= block;
+      address_row <= 7'(row) + row_offset;
     end
   end
 
-  // Read stage: macro enables and addresses
-  logic         r0_valid;
-  logic         r0_last;
-  logic         r0_any;
-  logic         r0_half;
-  logic [8:0]   r0_first_word;
-  logic [8:0]   r0_last_word;
-  logic [4:0]   r0_rotate;
-  logic [12:0]  r0_mask;
-  logic [12:0]  r0_high;
-  logic         r0_axis;
-  logic [1:0]   r0_block;
-  logic [6:0]   r0_row;
+  // Access stage: macro enables and addresses
+  logic         access_valid;
+  logic         access_last;
+  logic         access_any;
+  logic         access_half;
+  logic [8:0]   access_first_word;
+  logic [8:0]   access_last_word;
+  logic [4:0]   access_rotate;
+  logic [12:0]  access_mask;
+  logic [12:0]  access_high;
+  logic         access_axis;
+  logic [1:0]   access_block;
+  logic [6:0]   access_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      r0_valid <= 1'b0;
+      access_valid <= 1'b0;
       read_ce <= '0;
     end else if (!stall) begin
-      r0_valid <= p_valid;
-      read_ce[0] <= p_valid & p_any & ~run_half;
-      read_ce[1] <= p_valid & p_any & ~run_half;
-      read_ce[2] <= p_valid & p_any & run_half;
-      read_ce[3] <= p_valid & p_any & run_half;
+      access_valid <= address_valid;
+      read_ce[0] <= address_valid & address_any & ~run_half;
+      read_ce[1] <= address_valid & address_any & ~run_half;
+      read_ce[2] <= address_valid & address_any & run_half;
+      read_ce[3] <= address_valid & address_any & run_half;
     end
   end
 
   // Words n and n + 1 sit in opposite macros, the even one at (n + 1) / 2 and the odd one at n / 2.
   always_ff @(posedge clk) begin
-    if (!stall && p_valid) begin
-      r0_last <= p_last;
-      r0_any <= p_any;
-      r0_half <= run_half;
-      r0_first_word <= p_first_word;
-      r0_last_word <= p_last_word;
-      r0_rotate <= p_rotate;
-      r0_mask <= p_mask;
-      r0_high <= p_high;
-      r0_axis <= p_axis;
-      r0_block <= p_block;
-      r0_row <= p_row;
-      read_addr_even <= 8'((p_first_word + 9'd1) >> 1);
-      read_addr_odd <= p_first_word[8:1];
+    if (!stall && address_valid) begin
+      access_last <= address_last;
+      access_any <= address_any;
+      access_half <= run_half;
+      access_first_word <= address_first_word;
+      access_last_word <= address_last_word;
+      access_rotate <= address_rotate;
+      access_mask <= address_mask;
+      access_high <= address_high;
+      access_axis <= address_axis;
+      access_block <= address_block;
+      access_row <= address_row;
+      read_addr_even <= 8'((address_first_word + 9'd1) >> 1);
+      read_addr_odd <= address_first_word[8:1];
     end
   end
 
-  // Stall notice for the read presented next cycle: the one in the read stage if it is held, else the next
-  logic p_waits;
-  logic r0_waits;
+  // The stall notice covers the read presented next cycle, which is the held access during a stall and the
+  // address stage otherwise.
+  logic address_waits;
+  logic access_waits;
 
-  assign p_waits = p_valid & p_any & (p_last_word >= run_words);
-  assign r0_waits = r0_valid & r0_any & (r0_last_word >= run_words);
-  assign slope_stall_req = ~run_complete & (stall ? r0_waits : p_waits);
+  assign address_waits = address_valid & address_any & (address_last_word >= run_words);
+  assign access_waits = access_valid & access_any & (access_last_word >= run_words);
+  assign slope_stall_req = ~run_complete & (stall ? access_waits : address_waits);
 
-  // Data stage. A complete short frame reads as zero beyond its last written word.
-  logic         r1_valid;
-  logic         r1_last;
-  logic [4:0]   r1_rotate;
-  logic [12:0]  r1_mask;
-  logic         r1_axis;
-  logic [1:0]   r1_block;
-  logic [6:0]   r1_row;
-  logic [511:0] r1_words;
-  logic         first_written;
-  logic         next_written;
-  logic [8:0]   r0_next_word;
-
-  assign r0_next_word = r0_first_word + 9'd1;
-  assign first_written = ~run_complete | (r0_first_word < run_words);
-  assign next_written = ~run_complete | (r0_next_word < run_words);
+  // Return stage: the macros return the words during this cycle
+  logic         return_valid;
+  logic         return_last;
+  logic         return_any;
+  logic         return_half;
+  logic [8:0]   return_first_word;
+  logic [4:0]   return_rotate;
+  logic [12:0]  return_mask;
+  logic [12:0]  return_high;
+  logic         return_axis;
+  logic [1:0]   return_block;
+  logic [6:0]   return_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      r1_valid <= 1'b0;
+      return_valid <= 1'b0;
     end else if (!stall) begin
-      r1_valid <= r0_valid;
+      return_valid <= access_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!stall && r0_valid) begin
-      r1_last <= r0_last;
-      r1_rotate <= r0_rotate;
-      r1_axis <= r0_axis;
-      r1_block <= r0_block;
-      r1_row <= r0_row;
+    if (!stall && access_valid) begin
+      return_last <= access_last;
+      return_any <= access_any;
+      return_half <= access_half;
+      return_first_word <= access_first_word;
+      return_rotate <= access_rotate;
+      return_mask <= access_mask;
+      return_high <= access_high;
+      return_axis <= access_axis;
+      return_block <= access_block;
+      return_row <= access_row;
+    end
+  end
+
+  // Data stage. A complete short frame reads as zero beyond its last written word. The check is made here,
+  // after the read, which is safe because run_words only grows and is final once run_complete is set.
+  logic         data_valid;
+  logic         data_last;
+  logic [4:0]   data_rotate;
+  logic [12:0]  data_mask;
+  logic         data_axis;
+  logic [1:0]   data_block;
+  logic [6:0]   data_row;
+  logic [511:0] data_words;
+  logic         first_written;
+  logic         next_written;
+  logic [8:0]   return_next_word;
+
+  assign return_next_word = return_first_word + 9'd1;
+  assign first_written = ~run_complete | (return_first_word < run_words);
+  assign next_written = ~run_complete | (return_next_word < run_words);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_valid <= 1'b0;
+    end else if (!stall) begin
+      data_valid <= return_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall && return_valid) begin
+      data_last <= return_last;
+      data_rotate <= return_rotate;
+      data_axis <= return_axis;
+      data_block <= return_block;
+      data_row <= return_row;
       for (int j = 0; j < RHS_SLOPES; j++)
-        r1_mask[j] <= r0_any & r0_mask[j] & (r0_high[j] ? next_written : first_written);
-      if (r0_any)
-        r1_words <= {read_data[{r0_half, 1'b1}], read_data[{r0_half, 1'b0}]};
+        data_mask[j] <= return_any & return_mask[j] & (return_high[j] ? next_written : first_written);
+      if (return_any)
+        data_words <= {read_data[{return_half, 1'b1}], read_data[{return_half, 1'b0}]};
     end
   end
 
   // Output stage: rotate slope (first + j) mod 32 into place j
   logic [511:0] rotated [6];
 
-  assign rotated[0] = r1_words;
+  assign rotated[0] = data_words;
 
   for (genvar stage = 0; stage < 5; stage++) begin : g_rotate
     localparam int SHIFT = SLOPE_WIDTH << stage;
 
-    assign rotated[stage + 1] = r1_rotate[stage] ? {rotated[stage][SHIFT - 1:0], rotated[stage][511:SHIFT]}
+    assign rotated[stage + 1] = data_rotate[stage] ? {rotated[stage][SHIFT - 1:0], rotated[stage][511:SHIFT]}
                                                  : rotated[stage];
   end
 
@@ -262,18 +301,18 @@ module seaspray_slope_reader
       rhs_valid <= 1'b0;
       reader_done <= 1'b0;
     end else if (!stall) begin
-      rhs_valid <= r1_valid;
-      reader_done <= r1_valid & r1_last;
+      rhs_valid <= data_valid;
+      reader_done <= data_valid & data_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!stall && r1_valid) begin
-      rhs_axis <= r1_axis;
-      rhs_row <= r1_row;
-      rhs_block <= r1_block;
+    if (!stall && data_valid) begin
+      rhs_axis <= data_axis;
+      rhs_row <= data_row;
+      rhs_block <= data_block;
       for (int j = 0; j < RHS_SLOPES; j++)
-        rhs_data[SLOPE_WIDTH * j +: SLOPE_WIDTH] <= r1_mask[j] ? rotated[5][SLOPE_WIDTH * j +: SLOPE_WIDTH]
+        rhs_data[SLOPE_WIDTH * j +: SLOPE_WIDTH] <= data_mask[j] ? rotated[5][SLOPE_WIDTH * j +: SLOPE_WIDTH]
                                                                : '0;
     end
   end

@@ -44,16 +44,17 @@ module seaspray_step
     .sum       (sum)
   );
 
-  // Operands
   assign divide_start = sum_valid & ((operation == OP_ALPHA) | (operation == OP_BETA));
 
+  // ALPHA is div(rr, sum) and BETA is div(sum, rr)
   seaspray_divider u_divider (
     .clk         (clk),
     .rst_n       (rst_n),
     .stall       (stall),
     .start       (divide_start),
-    .numerator   ((operation == OP_ALPHA) ? rr : sum),
-    .denominator ((operation == OP_ALPHA) ? sum : rr),
+    .swap        (operation == OP_ALPHA),
+    .operand_a   (sum),
+    .operand_b   (rr),
     .done        (divide_done),
     .quotient    (quotient),
     .saturated   (saturated)
