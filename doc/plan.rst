@@ -84,7 +84,7 @@ One frame
 The steps below define every value that is rounded and every step size. ``div`` is the step-size division.
 
 1. ``b`` from the slopes, as above.
-2. Starting pass. ``x0 = pupil ? x : 0``, where x is the bank's x field, or zero for the first frame after ``rst_n``. ``acc = A-sum of x0`` and ``r0 = pupil ? rs24(b * 2**16 - acc, 16) : 0``. Then ``p0 = r0`` and ``rr = sum of r0 * r0``. The pass writes x0, r0 and p0 back and leaves q as it was, because the first update multiplies q by zero.
+2. Starting pass. ``x0 = pupil ? x : 0``, where x is the bank's x field, or zero for the first frame after ``rst_n``. ``acc = A-sum of x0`` and ``r0 = pupil ? rs24(b * 2**16 - acc, 16) : 0``. Then ``p0 = r0`` and ``rr = sum of r0 * r0``. The pass writes x0, r0, p0 and a zero q back.
 3. For i = 1 to 8, with (alpha_0, beta_0) = (0, 0):
 
    * update, for every point: ``x_i = rs24(x * 2**20 + alpha_{i-1} * p, 20)``, ``r_i = rs24(r * 2**20 - alpha_{i-1} * q, 20)``, ``p_i = rs24(r_i * 2**20 + beta_{i-1} * p, 20)``, all masked by the pupil;

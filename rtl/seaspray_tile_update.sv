@@ -213,8 +213,8 @@ module seaspray_tile_update
       case (stage_op[STAGES])
         OP_WRITE_BACK:
           if (stage_start[STAGES])
-            write_data <= {row_out[BANK_WIDTH-1:FIELD_Q], result_value[STAGES], result_value[STAGES],
-                           x_value[STAGES]};
+            write_data <= {row_out[BANK_WIDTH-1:FIELD_B], VECTOR_WIDTH'(0), result_value[STAGES],
+                           result_value[STAGES], x_value[STAGES]};
           else
             write_data <= {row_out[BANK_WIDTH-1:FIELD_B], result_value[STAGES], p_value, r_value[STAGES],
                            x_value[STAGES]};
