@@ -67,7 +67,10 @@
     ],
     "seconds": 60,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=traffic",
+      "+test=recovery",
+      "+test=cases"
     ]
   },
   "spec": "doc/plan.rst",
