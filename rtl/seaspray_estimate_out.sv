@@ -11,7 +11,7 @@ module seaspray_estimate_out
 
   input  logic        est_capture,
   input  logic        est_row_last,
-  input  logic [23:0] est_x [TILES],
+  input  logic [TILES-1:0][23:0] est_x,
   output logic        est_stall_req,
 
   output logic        est_valid,
@@ -28,7 +28,7 @@ module seaspray_estimate_out
 
   // Staging register
   logic        capture;
-  logic [23:0] staging [TILES];
+  logic [TILES-1:0][23:0] staging;
   logic        staging_full;
   logic        staging_last;
   logic        move;
@@ -53,7 +53,7 @@ module seaspray_estimate_out
   end
 
   // Row buffer, read one beat at a time
-  logic [23:0] buffer_x [BUFFER_ROWS][TILES];
+  logic [TILES-1:0][23:0] buffer_x [BUFFER_ROWS];
   logic        buffer_last [BUFFER_ROWS];
   logic        write_row;
   logic        read_row;

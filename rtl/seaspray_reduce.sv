@@ -6,7 +6,7 @@ module seaspray_reduce
   input  logic        rst_n,
   input  logic        stall,
   input  logic        load,
-  input  logic [63:0] dot_sum [TILES],
+  input  logic [TILES-1:0][63:0] dot_sum,
   output logic        sum_valid,
   output logic [63:0] sum
 );
@@ -28,7 +28,7 @@ module seaspray_reduce
   endfunction
 
   logic        input_valid;
-  logic [63:0] input_sum [TILES];
+  logic [TILES-1:0][63:0] input_sum;
   logic        group_valid;
   logic [63:0] group_sum [GROUPS];
 

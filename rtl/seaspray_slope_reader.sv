@@ -23,7 +23,7 @@ module seaspray_slope_reader
   output logic [3:0]   read_ce,
   output logic [7:0]   read_addr_even,
   output logic [7:0]   read_addr_odd,
-  input  logic [255:0] read_data [4],
+  input  logic [3:0][255:0] read_data,
 
   output logic         rhs_valid,
   output logic         rhs_axis,

@@ -9,7 +9,7 @@ module seaspray_step
   input  logic        stall,
   input  logic        step_go,
   input  logic [1:0]  step_op,
-  input  logic [63:0] dot_sum [TILES],
+  input  logic [TILES-1:0][63:0] dot_sum,
   output logic        step_done,
   output logic [23:0] step_alpha,
   output logic [23:0] step_beta,

@@ -96,7 +96,7 @@ module seaspray_top
   logic [STEP_WIDTH-1:0]         step_beta;
   logic [STEP_WIDTH-1:0]         tile_alpha;
   logic [STEP_WIDTH-1:0]         tile_beta;
-  logic [DOT_WIDTH-1:0]          dot_sum [TILES];
+  logic [TILES-1:0][DOT_WIDTH-1:0] dot_sum;
 
   // halo
   logic [VECTOR_WIDTH-1:0]       halo_out [TILES];
@@ -118,7 +118,7 @@ module seaspray_top
   logic [3:0]                    slope_read_ce;
   logic [7:0]                    slope_read_addr_even;
   logic [7:0]                    slope_read_addr_odd;
-  logic [SLOPE_WORD_WIDTH-1:0]   slope_read_data [4];
+  logic [3:0][SLOPE_WORD_WIDTH-1:0] slope_read_data;
   logic [3:0]                    slope_write_valid;
   logic [7:0]                    slope_write_addr;
   logic [SLOPE_WORD_WIDTH-1:0]   slope_write_data;
@@ -133,7 +133,7 @@ module seaspray_top
   logic                          est_capture;
   logic                          est_row_last;
   logic                          est_frame_done;
-  logic [VECTOR_WIDTH-1:0]       est_x [TILES];
+  logic [TILES-1:0][VECTOR_WIDTH-1:0] est_x;
 
   // control and status
   logic                          grant;

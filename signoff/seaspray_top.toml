@@ -1,0 +1,51 @@
+# SEASPRAY-CGR top level, as implemented
+include = "signoff/seaspray_top.limits.toml"
+design = "design.json"
+# 37 macros and about 400,000 cells in the flat timing
+patience = 3
+
+[files]
+synth = "build/synth/seaspray_top/seaspray_top.v"
+def = "build/seaspray_top/final.def"
+gds = "build/seaspray_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/seaspray_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/seaspray_top.shift.sdc"]
+
+# The kit's fakeram model ORs writes into the old word and the fakeregfile model has
+# the wrong ports, so the SRAMs use the project's own models.
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "seaspray_tile"
+lef = "build/seaspray_tile/views/seaspray_tile.lef"
+gds = "build/seaspray_tile/final.gds"
+lib = { slow = "build/seaspray_tile/views/seaspray_tile_slow.lib", typical = "build/seaspray_tile/views/seaspray_tile_typical.lib", fast = "build/seaspray_tile/views/seaspray_tile_fast.lib" }
+
+# Scan flops and the top's sixteen chains, which take in the tiles' own, are made by the layout flow.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to SDFHx1 after the floorplan and stitched by location after global placement"
+
+# The tile is its own sign-off level, and its mutants are drawn and proved there
+# (signoff/seaspray_tile.toml), so the top's draw covers the top's own logic.
+[[mutants.keep]]
+module = "seaspray_tile"
+reason = "hardened level with its own mutant draw; proving the top with sixteen flattened tiles took over 40 GB"
