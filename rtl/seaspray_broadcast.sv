@@ -4,8 +4,6 @@ module seaspray_broadcast
 (
   input  logic                          clk,
   input  logic                          rst_n,
-  input  logic                          scan_en,
-  input  logic                          test_mode,
   input  logic                          stall,
 
   // weight memory word and the sequencer's control for it
@@ -23,24 +21,17 @@ module seaspray_broadcast
 
   localparam int STENCIL_WORDS = 9;
 
-  logic clk_run;
-
-  seaspray_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (~stall),
-    .test_enable (scan_en | test_mode),
-    .gated_clk   (clk_run)
-  );
-
   // stencil copy
   logic signed [WEIGHT_WIDTH-1:0] stencil [STENCIL_WORDS][LAYERS];
 
-  always_ff @(posedge clk_run) begin
-    if (bcast_mode == BCAST_STENCIL) begin
-      for (int word = 0; word < STENCIL_WORDS; word++)
-        if (bcast_stencil == 4'(word))
-          for (int layer = 0; layer < LAYERS; layer++)
-            stencil[word][layer] <= weight_rdata[layer*WEIGHT_WIDTH +: WEIGHT_WIDTH];
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      if (bcast_mode == BCAST_STENCIL) begin
+        for (int word = 0; word < STENCIL_WORDS; word++)
+          if (bcast_stencil == 4'(word))
+            for (int layer = 0; layer < LAYERS; layer++)
+              stencil[word][layer] <= weight_rdata[layer*WEIGHT_WIDTH +: WEIGHT_WIDTH];
+      end
     end
   end
 
@@ -88,15 +79,17 @@ module seaspray_broadcast
   end
 
   // broadcast register
-  always_ff @(posedge clk_run) begin
-    if (!rst_n) begin
-      tap_weight <= '0;
-      tap_source <= '0;
-      tap_control <= '0;
-    end else begin
-      tap_weight <= weight;
-      tap_source <= (bcast_mode == BCAST_TAP) ? weight_rdata[61:54] : '0;
-      tap_control <= bcast_control;
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      if (!rst_n) begin
+        tap_weight <= '0;
+        tap_source <= '0;
+        tap_control <= '0;
+      end else begin
+        tap_weight <= weight;
+        tap_source <= (bcast_mode == BCAST_TAP) ? weight_rdata[61:54] : '0;
+        tap_control <= bcast_control;
+      end
     end
   end
 

@@ -8,8 +8,6 @@ module seaspray_sequencer
 (
   input  logic                             clk,
   input  logic                             rst_n,
-  input  logic                             scan_en,
-  input  logic                             test_mode,
 
   // stall
   input  logic                             bridge_stall_req,
@@ -103,22 +101,13 @@ module seaspray_sequencer
   localparam int LOAD_TAP = WB_WRITE_TAP + 2 * LANES;
   localparam int STEP_TAP = WB_READ_TAP + 2 * (LANES - 1) + DOT_DELAY;
 
-  // stall register and clock gate
-  logic clk_run;
-
+  // stall register
   always_ff @(posedge clk) begin
     if (!rst_n)
       stall <= 1'b0;
     else
       stall <= bridge_stall_req | slope_stall_req | est_stall_req;
   end
-
-  seaspray_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (~stall),
-    .test_enable (scan_en | test_mode),
-    .gated_clk   (clk_run)
-  );
 
   // state
   logic [3:0]  phase;
@@ -404,182 +393,184 @@ module seaspray_sequencer
     end
   end
 
-  always_ff @(posedge clk_run) begin
-    if (!rst_n) begin
-      phase <= PHASE_IDLE;
-      count <= '0;
-      group <= '0;
-      row_slot <= '0;
-      tap <= '0;
-      layer <= '0;
-      sensor <= '0;
-      iteration <= '0;
-      step_kind <= STEP_RR0;
-      cold <= 1'b1;
-      warm <= 1'b0;
-      reader_finished <= 1'b0;
-      b_active <= 1'b0;
-      b_count <= '0;
-      b_layer <= '0;
-      tile_alpha <= '0;
-      tile_beta <= '0;
-    end else begin
-      count <= count + 10'd1;
-
-      if (reader_done)
-        reader_finished <= 1'b1;
-
-      // b write-back, beside the next layer's first pass or after the last one
-      if (b_start) begin
-        b_active <= 1'b1;
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      if (!rst_n) begin
+        phase <= PHASE_IDLE;
+        count <= '0;
+        group <= '0;
+        row_slot <= '0;
+        tap <= '0;
+        layer <= '0;
+        sensor <= '0;
+        iteration <= '0;
+        step_kind <= STEP_RR0;
+        cold <= 1'b1;
+        warm <= 1'b0;
+        reader_finished <= 1'b0;
+        b_active <= 1'b0;
         b_count <= '0;
-        b_layer <= (phase == PHASE_RHS_WORD) ? layer - 2'd1 : layer;
-      end else if (b_active) begin
-        b_count <= b_count + 8'd1;
-        if (b_count == 8'(B_WRITE_SLOTS))
-          b_active <= 1'b0;
-      end
+        b_layer <= '0;
+        tile_alpha <= '0;
+        tile_beta <= '0;
+      end else begin
+        count <= count + 10'd1;
 
-      case (phase)
-        PHASE_IDLE: begin
-          if (held && !grant)
-            phase <= PHASE_CLAIM;
+        if (reader_done)
+          reader_finished <= 1'b1;
+
+        // b write-back, beside the next layer's first pass or after the last one
+        if (b_start) begin
+          b_active <= 1'b1;
+          b_count <= '0;
+          b_layer <= (phase == PHASE_RHS_WORD) ? layer - 2'd1 : layer;
+        end else if (b_active) begin
+          b_count <= b_count + 8'd1;
+          if (b_count == 8'(B_WRITE_SLOTS))
+            b_active <= 1'b0;
         end
 
-        PHASE_CLAIM: begin
-          count <= '0;
-          if (grant || !frame_begun) begin
-            phase <= PHASE_IDLE;
-          end else begin
-            phase <= PHASE_STENCIL;
-            cold <= ~warm;
-            layer <= '0;
-            sensor <= '0;
-            iteration <= '0;
-            tile_alpha <= '0;
-            tile_beta <= '0;
+        case (phase)
+          PHASE_IDLE: begin
+            if (held && !grant)
+              phase <= PHASE_CLAIM;
           end
-        end
 
-        PHASE_STENCIL: begin
-          if (count == 10'd8) begin
-            phase <= PHASE_RHS_WORD;
+          PHASE_CLAIM: begin
             count <= '0;
-          end
-        end
-
-        PHASE_RHS_WORD: begin
-          if (count == 10'd2) begin
-            phase <= PHASE_RHS_WAIT;
-            count <= '0;
-            reader_finished <= 1'b0;
-          end
-        end
-
-        PHASE_RHS_WAIT: begin
-          if (reader_finished && !b_active) begin
-            phase <= PHASE_RHS_MULTIPLY;
-            count <= '0;
-          end
-        end
-
-        PHASE_RHS_MULTIPLY: begin
-          if (count == 10'd15) begin
-            count <= '0;
-            if (sensor != 3'(SENSORS - 1)) begin
-              sensor <= sensor + 3'd1;
-              phase <= PHASE_RHS_WORD;
-            end else if (layer != 2'(LAYERS - 1)) begin
+            if (grant || !frame_begun) begin
+              phase <= PHASE_IDLE;
+            end else begin
+              phase <= PHASE_STENCIL;
+              cold <= ~warm;
+              layer <= '0;
               sensor <= '0;
-              layer <= layer + 2'd1;
+              iteration <= '0;
+              tile_alpha <= '0;
+              tile_beta <= '0;
+            end
+          end
+
+          PHASE_STENCIL: begin
+            if (count == 10'd8) begin
               phase <= PHASE_RHS_WORD;
-            end else begin
-              phase <= PHASE_RHS_LAST;
+              count <= '0;
             end
           end
-        end
 
-        PHASE_RHS_LAST: begin
-          if (!b_active && count != 10'd0) begin
-            phase <= PHASE_FILL;
-            count <= '0;
+          PHASE_RHS_WORD: begin
+            if (count == 10'd2) begin
+              phase <= PHASE_RHS_WAIT;
+              count <= '0;
+              reader_finished <= 1'b0;
+            end
           end
-        end
 
-        PHASE_FILL: begin
-          if (count == 10'(FILL_SLOTS - 1)) begin
-            phase <= PHASE_TAPS;
-            count <= '0;
-            group <= '0;
-            row_slot <= '0;
-            tap <= '0;
+          PHASE_RHS_WAIT: begin
+            if (reader_finished && !b_active) begin
+              phase <= PHASE_RHS_MULTIPLY;
+              count <= '0;
+            end
           end
-        end
 
-        PHASE_TAPS: begin
-          if (tap == 7'(TAPS - 1)) begin
-            tap <= '0;
-            if (row_slot == 3'd5) begin
+          PHASE_RHS_MULTIPLY: begin
+            if (count == 10'd15) begin
+              count <= '0;
+              if (sensor != 3'(SENSORS - 1)) begin
+                sensor <= sensor + 3'd1;
+                phase <= PHASE_RHS_WORD;
+              end else if (layer != 2'(LAYERS - 1)) begin
+                sensor <= '0;
+                layer <= layer + 2'd1;
+                phase <= PHASE_RHS_WORD;
+              end else begin
+                phase <= PHASE_RHS_LAST;
+              end
+            end
+          end
+
+          PHASE_RHS_LAST: begin
+            if (!b_active && count != 10'd0) begin
+              phase <= PHASE_FILL;
+              count <= '0;
+            end
+          end
+
+          PHASE_FILL: begin
+            if (count == 10'(FILL_SLOTS - 1)) begin
+              phase <= PHASE_TAPS;
+              count <= '0;
+              group <= '0;
               row_slot <= '0;
-              group <= group + 4'd1;
-            end else begin
-              row_slot <= row_slot + 3'd1;
+              tap <= '0;
             end
-          end else begin
-            tap <= tap + 7'd1;
           end
-          if (step_now) begin
-            phase <= PHASE_STEP;
-            step_kind <= step_now_op;
-          end
-        end
 
-        PHASE_STEP: begin
-          count <= '0;
-          if (step_done) begin
-            case (step_kind)
-              STEP_ALPHA: begin
-                tile_alpha <= step_alpha;
-                phase <= (iteration == 4'(ITERATIONS)) ? PHASE_OUTPUT : PHASE_UPDATE;
+          PHASE_TAPS: begin
+            if (tap == 7'(TAPS - 1)) begin
+              tap <= '0;
+              if (row_slot == 3'd5) begin
+                row_slot <= '0;
+                group <= group + 4'd1;
+              end else begin
+                row_slot <= row_slot + 3'd1;
               end
-              STEP_BETA: begin
-                tile_beta <= step_beta;
-                iteration <= iteration + 4'd1;
-                phase <= PHASE_FILL;
-              end
-              default: begin
-                iteration <= iteration + 4'd1;
-                phase <= PHASE_FILL;
-              end
-            endcase
+            end else begin
+              tap <= tap + 7'd1;
+            end
+            if (step_now) begin
+              phase <= PHASE_STEP;
+              step_kind <= step_now_op;
+            end
           end
-        end
 
-        PHASE_UPDATE: begin
-          if (step_now) begin
-            phase <= PHASE_STEP;
-            step_kind <= step_now_op;
-          end
-        end
-
-        PHASE_OUTPUT: begin
-          if (count == 10'(OUTPUT_SLOTS)) begin
-            phase <= PHASE_FINISH;
+          PHASE_STEP: begin
             count <= '0;
+            if (step_done) begin
+              case (step_kind)
+                STEP_ALPHA: begin
+                  tile_alpha <= step_alpha;
+                  phase <= (iteration == 4'(ITERATIONS)) ? PHASE_OUTPUT : PHASE_UPDATE;
+                end
+                STEP_BETA: begin
+                  tile_beta <= step_beta;
+                  iteration <= iteration + 4'd1;
+                  phase <= PHASE_FILL;
+                end
+                default: begin
+                  iteration <= iteration + 4'd1;
+                  phase <= PHASE_FILL;
+                end
+              endcase
+            end
           end
-        end
 
-        PHASE_FINISH: begin
-          if (done_seen) begin
+          PHASE_UPDATE: begin
+            if (step_now) begin
+              phase <= PHASE_STEP;
+              step_kind <= step_now_op;
+            end
+          end
+
+          PHASE_OUTPUT: begin
+            if (count == 10'(OUTPUT_SLOTS)) begin
+              phase <= PHASE_FINISH;
+              count <= '0;
+            end
+          end
+
+          PHASE_FINISH: begin
+            if (done_seen) begin
+              phase <= PHASE_IDLE;
+              warm <= 1'b1;
+            end
+          end
+
+          default: begin
             phase <= PHASE_IDLE;
-            warm <= 1'b1;
           end
-        end
-
-        default: begin
-          phase <= PHASE_IDLE;
-        end
-      endcase
+        endcase
+      end
     end
   end
 
@@ -599,124 +590,130 @@ module seaspray_sequencer
   logic                          capture_1;
   logic                          row_last_1;
 
-  always_ff @(posedge clk_run) begin
-    if (!rst_n) begin
-      weight_raddr <= '0;
-      weight_ren <= 1'b0;
-      mode_0 <= BCAST_NONE;
-      layer_0 <= '0;
-      stencil_0 <= '0;
-      control_0 <= '0;
-      addr_0 <= '0;
-      ce_0 <= 1'b0;
-      we_0 <= 1'b0;
-      capture_0 <= 1'b0;
-      row_last_0 <= 1'b0;
-      bcast_mode <= BCAST_NONE;
-      bcast_layer <= '0;
-      bcast_stencil <= '0;
-      bcast_control <= '0;
-      addr_1 <= '0;
-      ce_1 <= 1'b0;
-      we_1 <= 1'b0;
-      capture_1 <= 1'b0;
-      row_last_1 <= 1'b0;
-      bank_addr <= '0;
-      bank_ce <= 1'b0;
-      bank_we <= 1'b0;
-      est_capture <= 1'b0;
-      est_row_last <= 1'b0;
-    end else begin
-      weight_raddr <= slot_raddr;
-      weight_ren <= slot_ren;
-      mode_0 <= slot_mode;
-      layer_0 <= slot_layer;
-      stencil_0 <= slot_stencil;
-      control_0 <= slot_control;
-      addr_0 <= slot_addr;
-      ce_0 <= slot_ce;
-      we_0 <= slot_we;
-      capture_0 <= slot_capture;
-      row_last_0 <= slot_row_last;
-      bcast_mode <= mode_0;
-      bcast_layer <= layer_0;
-      bcast_stencil <= stencil_0;
-      bcast_control <= control_0;
-      addr_1 <= addr_0;
-      ce_1 <= ce_0;
-      we_1 <= we_0;
-      capture_1 <= capture_0;
-      row_last_1 <= row_last_0;
-      bank_addr <= addr_1;
-      bank_ce <= ce_1;
-      bank_we <= we_1;
-      est_capture <= capture_1;
-      est_row_last <= row_last_1;
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      if (!rst_n) begin
+        weight_raddr <= '0;
+        weight_ren <= 1'b0;
+        mode_0 <= BCAST_NONE;
+        layer_0 <= '0;
+        stencil_0 <= '0;
+        control_0 <= '0;
+        addr_0 <= '0;
+        ce_0 <= 1'b0;
+        we_0 <= 1'b0;
+        capture_0 <= 1'b0;
+        row_last_0 <= 1'b0;
+        bcast_mode <= BCAST_NONE;
+        bcast_layer <= '0;
+        bcast_stencil <= '0;
+        bcast_control <= '0;
+        addr_1 <= '0;
+        ce_1 <= 1'b0;
+        we_1 <= 1'b0;
+        capture_1 <= 1'b0;
+        row_last_1 <= 1'b0;
+        bank_addr <= '0;
+        bank_ce <= 1'b0;
+        bank_we <= 1'b0;
+        est_capture <= 1'b0;
+        est_row_last <= 1'b0;
+      end else begin
+        weight_raddr <= slot_raddr;
+        weight_ren <= slot_ren;
+        mode_0 <= slot_mode;
+        layer_0 <= slot_layer;
+        stencil_0 <= slot_stencil;
+        control_0 <= slot_control;
+        addr_0 <= slot_addr;
+        ce_0 <= slot_ce;
+        we_0 <= slot_we;
+        capture_0 <= slot_capture;
+        row_last_0 <= slot_row_last;
+        bcast_mode <= mode_0;
+        bcast_layer <= layer_0;
+        bcast_stencil <= stencil_0;
+        bcast_control <= control_0;
+        addr_1 <= addr_0;
+        ce_1 <= ce_0;
+        we_1 <= we_0;
+        capture_1 <= capture_0;
+        row_last_1 <= row_last_0;
+        bank_addr <= addr_1;
+        bank_ce <= ce_1;
+        bank_we <= we_1;
+        est_capture <= capture_1;
+        est_row_last <= row_last_1;
+      end
     end
   end
 
   // reader, step and frame pulses
-  always_ff @(posedge clk_run) begin
-    if (!rst_n) begin
-      reader_start <= 1'b0;
-      reader_sensor <= '0;
-      reader_oy <= '0;
-      reader_ox <= '0;
-      step_go <= 1'b0;
-      step_op <= STEP_RR0;
-      frame_take <= 1'b0;
-      frame_release <= 1'b0;
-      ev_start_discarded <= 1'b0;
-      idle <= 1'b1;
-      frame_end <= 1'b0;
-    end else begin
-      reader_start <= (phase == PHASE_RHS_WORD) && (count == 10'd2);
-      if ((phase == PHASE_RHS_WORD) && (count == 10'd2)) begin
-        reader_sensor <= sensor;
-        reader_oy <= weight_rdata[23:18];
-        reader_ox <= weight_rdata[29:24];
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      if (!rst_n) begin
+        reader_start <= 1'b0;
+        reader_sensor <= '0;
+        reader_oy <= '0;
+        reader_ox <= '0;
+        step_go <= 1'b0;
+        step_op <= STEP_RR0;
+        frame_take <= 1'b0;
+        frame_release <= 1'b0;
+        ev_start_discarded <= 1'b0;
+        idle <= 1'b1;
+        frame_end <= 1'b0;
+      end else begin
+        reader_start <= (phase == PHASE_RHS_WORD) && (count == 10'd2);
+        if ((phase == PHASE_RHS_WORD) && (count == 10'd2)) begin
+          reader_sensor <= sensor;
+          reader_oy <= weight_rdata[23:18];
+          reader_ox <= weight_rdata[29:24];
+        end
+        step_go <= step_now;
+        if (step_now)
+          step_op <= step_now_op;
+        frame_take <= take;
+        frame_release <= release_now;
+        ev_start_discarded <= discard_now;
+        idle <= ((phase == PHASE_IDLE) && !(held && !grant)) || ((phase == PHASE_CLAIM) && !take) || finish_now;
+        frame_end <= finish_now;
       end
-      step_go <= step_now;
-      if (step_now)
-        step_op <= step_now_op;
-      frame_take <= take;
-      frame_release <= release_now;
-      ev_start_discarded <= discard_now;
-      idle <= ((phase == PHASE_IDLE) && !(held && !grant)) || ((phase == PHASE_CLAIM) && !take) || finish_now;
-      frame_end <= finish_now;
     end
   end
 
   // measurements
-  always_ff @(posedge clk_run) begin
-    if (!rst_n) begin
-      iteration_count <= '0;
-      iteration_longest <= '0;
-      barrier_count <= '0;
-      barrier_longest <= '0;
-      frame_cycles <= '0;
-      iteration_cycles <= '0;
-      barrier_cycles <= '0;
-    end else begin
-      iteration_count <= iteration_count + 32'd1;
-      barrier_count <= barrier_count + 32'd1;
-      if (take) begin
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      if (!rst_n) begin
+        iteration_count <= '0;
         iteration_longest <= '0;
-        barrier_longest <= '0;
-      end
-      if (phase == PHASE_FILL && count == 10'd0) begin
-        iteration_count <= 32'd1;
-        if (iteration != 4'd0 && iteration_count > iteration_longest)
-          iteration_longest <= iteration_count;
-      end
-      if (step_now)
         barrier_count <= '0;
-      if (phase == PHASE_STEP && step_done && barrier_count + 32'd1 > barrier_longest)
-        barrier_longest <= barrier_count + 32'd1;
-      if (finish_now) begin
-        frame_cycles <= frame_measured;
-        iteration_cycles <= iteration_longest;
-        barrier_cycles <= barrier_longest;
+        barrier_longest <= '0;
+        frame_cycles <= '0;
+        iteration_cycles <= '0;
+        barrier_cycles <= '0;
+      end else begin
+        iteration_count <= iteration_count + 32'd1;
+        barrier_count <= barrier_count + 32'd1;
+        if (take) begin
+          iteration_longest <= '0;
+          barrier_longest <= '0;
+        end
+        if (phase == PHASE_FILL && count == 10'd0) begin
+          iteration_count <= 32'd1;
+          if (iteration != 4'd0 && iteration_count > iteration_longest)
+            iteration_longest <= iteration_count;
+        end
+        if (step_now)
+          barrier_count <= '0;
+        if (phase == PHASE_STEP && step_done && barrier_count + 32'd1 > barrier_longest)
+          barrier_longest <= barrier_count + 32'd1;
+        if (finish_now) begin
+          frame_cycles <= frame_measured;
+          iteration_cycles <= iteration_longest;
+          barrier_cycles <= barrier_longest;
+        end
       end
     end
   end

@@ -180,8 +180,6 @@ module seaspray_top
   seaspray_sequencer u_sequencer (
     .clk                (clk),
     .rst_n              (rst_hub_n),
-    .scan_en            (scan_en),
-    .test_mode          (test_mode),
     .bridge_stall_req   (bridge_stall_req),
     .slope_stall_req    (slope_stall_req),
     .est_stall_req      (est_stall_req),
@@ -230,8 +228,6 @@ module seaspray_top
   seaspray_broadcast u_broadcast (
     .clk           (clk),
     .rst_n         (rst_hub_n),
-    .scan_en       (scan_en),
-    .test_mode     (test_mode),
     .stall         (stall),
     .weight_rdata  (weight_rdata),
     .bcast_mode    (bcast_mode),
