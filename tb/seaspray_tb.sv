@@ -577,6 +577,12 @@ module seaspray_tb;
       @(negedge hclk);
       waits++;
     end
+    if (waits == 4000) begin
+      fail($sformatf("AHB-Lite address phase to %h never taken", addr));
+      response = HUNG;
+      ahb_lock = 1'b0;
+      return;
+    end
     if (hresetn === 1'b1) begin
       @(posedge hclk);
       @(negedge hclk);
@@ -652,10 +658,11 @@ module seaspray_tb;
   endtask
 
   task automatic expect_response(input bit write, input logic [31:0] addr, input logic [31:0] data,
-                                 input int expected, input string label, input logic [2:0] size = 3'd2);
+                                 input int expected, input string label, input logic [2:0] size = 3'd2,
+                                 input bit start_now = 1'b0);
     logic [31:0] unused;
     int response;
-    ahb_transfer(write, addr, data, unused, response, size);
+    ahb_transfer(write, addr, data, unused, response, size, 2'b10, start_now);
     check(response == expected, $sformatf("%s (%s of %h): %s, expected %s", label, write ? "write" : "read", addr,
                                           response_name(response), response_name(expected)));
   endtask
@@ -780,8 +787,8 @@ module seaspray_tb;
     wait_status(GRANT, 1'b0, label);
   endtask
 
-  // Back-to-back writes from the burst queues. Each address phase overlaps the
-  // data phase before it, which roughly halves the time of the pupil load.
+  // Back-to-back writes from the burst queues, each address phase overlapping
+  // the data phase before it
   logic [31:0] burst_addr [$];
   logic [31:0] burst_data [$];
 
@@ -871,20 +878,7 @@ module seaspray_tb;
     end
   endtask
 
-  // A four-state simulator starts the banks at X. A frame never needs x, r, p
-  // or q before it writes them, but a zero times X is still X, so runs in four
-  // states can clear these fields first (+bank_init).
-  task automatic clear_vector_fields();
-    for (int bank = 0; bank < BANKS; bank++)
-      for (int row = 0; row < FRAME_ROWS; row++)
-        for (int word = 0; word < 3; word++) begin
-          burst_addr.push_back(bank_addr(bank, row, word));
-          burst_data.push_back(32'd0);
-        end
-    ahb_write_burst("vector field clear");
-  endtask
-
-  task automatic setup(string case_name, int pupil_set = 0, int weight_set = 0);
+  task automatic setup(int pupil_set = 0, int weight_set = 0);
     logic [31:0] id;
     reset_both();
     reg_read(ID_ADDR, id);
@@ -892,10 +886,6 @@ module seaspray_tb;
     take_grant("grant for the setup");
     write_weights(weight_set);
     write_pupil(pupil_set);
-    if ($test$plusargs("bank_init")) begin
-      watchdog_cycles += 400000;
-      clear_vector_fields();
-    end
     release_grant();
   endtask
 
@@ -927,8 +917,8 @@ module seaspray_tb;
   task automatic check_idle_status(bit warm, string label);
     logic [31:0] status;
     read_status(status);
-    check(status[4:0] === {warm, 4'b0000}, $sformatf("%s: STATUS %h, expected WARM %0d and nothing else",
-                                                     label, status, warm));
+    check(status[4:0] === 5'(warm << WARM), $sformatf("%s: STATUS %h, expected WARM %0d and nothing else",
+                                                       label, status, warm));
   endtask
 
   // The status registers lag the clk side, so FRAME_COUNT is polled first.
@@ -989,14 +979,14 @@ module seaspray_tb;
     longint unsigned own;
     longint unsigned own_largest;
     longint unsigned iteration_largest;
-    watchdog_cycles = 260000;
+    watchdog_cycles = 320000;
     load_weights("workload", "weights.hex", 0);
     load_pupil("workload", "pupil0.hex", 0);
     for (int f = 0; f < 3; f++) begin
       load_slopes("workload", frame_file("frame", f), slopes[f]);
       load_expect("workload", frame_file("expect", f), expected[f]);
     end
-    setup("workload");
+    setup();
     reg_read(ID_ADDR, id);
     check_idle_status(1'b0, "before the first frame");
 
@@ -1265,19 +1255,19 @@ module seaspray_tb;
 
   task automatic test_traffic();
     int slopes [3];
-    int expected [3];
+    int expected [2];
     logic [31:0] data;
     logic [31:0] status;
     longint unsigned blocked;
     int response;
-    watchdog_cycles = 400000;
+    watchdog_cycles = 300000;
     load_weights("workload", "weights.hex", 0);
     load_pupil("workload", "pupil0.hex", 0);
-    for (int f = 0; f < 3; f++) begin
+    for (int f = 0; f < 3; f++)
       load_slopes("workload", frame_file("frame", f), slopes[f]);
+    for (int f = 0; f < 2; f++)
       load_expect("workload", frame_file("expect", f), expected[f]);
-    end
-    setup("workload");
+    setup();
 
     // the first frame_start after reset finds no frame
     pulse_frame_start();
@@ -1362,12 +1352,13 @@ module seaspray_tb;
     check(data === 32'h7777_0000, $sformatf("bank 11 word 3 reads %h after a write with the grant", data));
     expect_no_frame(1000, "frame_start held by the grant");
 
-    // the release lets the held start run frame 1
+    // the release lets the held start run frame 1, and frame 3 moves into
+    // the half of frame 0
     expect_frame(expected[1], "traffic 1");
     release_grant();
     wait_slopes_taken(4 * FRAME_BEATS, 30000);
+    check(frames_done == 1, "frame 3 was taken only after frame 1 ended");
     wait_frames_done(2, "traffic 1", 150000);
-    run_frame(expected[2], "traffic 2", 3);
 
     stop_reader();
     est_ready_percent = 100;
@@ -1377,16 +1368,14 @@ module seaspray_tb;
       check(reader_bank_reads[bank] >= 10, $sformatf("only %0d reads of bank %0d", reader_bank_reads[bank], bank));
     expect_events(5'd0, "after the traffic frames");
     check_pupil_rows(0, 64, "after the traffic frames");
-    require_frames(3);
+    require_frames(2);
   endtask
 
   // ---------------------------------------------------------------------------
   // compute reset
 
-  task automatic compute_reset(string label, int pupil_set, bit access_in_flight = 1'b0);
+  task automatic compute_reset(string label, bit access_in_flight = 1'b0);
     logic [31:0] data;
-    logic [31:0] status;
-    int response;
     int inflight_response;
     bit inflight_done;
     longint unsigned fell;
@@ -1398,9 +1387,6 @@ module seaspray_tb;
         begin
           logic [31:0] inflight_data;
           bank_read(3, 45, 3, inflight_data, inflight_response);
-          if (inflight_response == OKAY)
-            check(inflight_data[31:24] === pupil_word(pupil_set, 3, 45)[31:24],
-                  $sformatf("%s: bank read across the reset returned %h", label, inflight_data));
           inflight_done = 1'b1;
         end
       join_none
@@ -1413,8 +1399,8 @@ module seaspray_tb;
     if (access_in_flight) begin
       while (!inflight_done)
         @(posedge clk);
-      check(inflight_response == ERROR || inflight_response == OKAY,
-            $sformatf("%s: bank read across the reset: %s", label, response_name(inflight_response)));
+      check(inflight_response == ERROR,
+            $sformatf("%s: bank read waiting when rst_n fell: %s", label, response_name(inflight_response)));
     end
 
     // the clk side refuses every access in reset
@@ -1431,13 +1417,10 @@ module seaspray_tb;
     forget_frames();
     rst_n = 1'b1;
 
-    // an access in the first cycle after the reset
-    ahb_transfer(1'b0, bank_addr(12, 77, 3), '0, data, response, 3'd2, 2'b10, 1'b1);
-    check(response == ERROR || response == OKAY, $sformatf("%s: first access after the reset: %s", label,
-                                                           response_name(response)));
-    if (response == OKAY)
-      check(data[31:24] === pupil_word(pupil_set, 12, 77)[31:24],
-            $sformatf("%s: first read after the reset returned %h", label, data));
+    // An access in the first cycle after the reset meets a clk side that is
+    // still in reset, because rst_n passes two synchronizer stages first.
+    expect_response(1'b0, bank_addr(12, 77, 3), '0, ERROR, {label, ": bank read in the first cycle after rst_n"},
+                    3'd2, 1'b1);
 
     if (slope_queue.size() == 0)
       queue_flush();
@@ -1502,7 +1485,7 @@ module seaspray_tb;
       load_slopes("workload", frame_file("frame", f), slopes[f]);
     load_expect("workload", "cold0.hex", cold[0]);
     load_expect("weights_b", "expect0.hex", cold[1]);
-    setup("workload");
+    setup();
 
     // reset in the right-hand side of frame 0, with frame 1 half streamed
     queue_frame(slopes[0]);
@@ -1511,7 +1494,7 @@ module seaspray_tb;
     pulse_frame_start();
     queue_frame(slopes[1]);
     wait_slopes_taken(FRAME_BEATS + 1000);
-    compute_reset("reset in the right-hand side", 0);
+    compute_reset("reset in the right-hand side");
 
     // the rest of frame 1 is dropped, so the next frame is frame 0 from cold
     queue_frame(slopes[0]);
@@ -1524,7 +1507,7 @@ module seaspray_tb;
     expect_frame(-1, "frame lost in an operator pass");
     pulse_frame_start();
     repeat (9000) @(negedge clk);
-    compute_reset("reset in an operator pass", 0, 1'b1);
+    compute_reset("reset in an operator pass", 1'b1);
     check_pupil_rows(0, 48, "after a reset in an operator pass");
     queue_frame(slopes[0]);
     wait_slopes_sent();
@@ -1538,14 +1521,20 @@ module seaspray_tb;
     pulse_frame_start();
     while (est_beat < 300)
       @(negedge clk);
-    compute_reset("reset in the output pass", 0);
+    compute_reset("reset in the output pass");
     est_ready_percent = 100;
     queue_frame(slopes[0]);
     wait_slopes_sent();
     request_race(cold[0], 1, cold[1], 3, 3);
 
+    // a start well after the release
+    plain_compute_reset();
+    queue_frame(slopes[0]);
+    wait_slopes_sent();
+    release_race(0, 20, cold[0], 4);
+
     check_pupil_rows(0, 96, "after the compute resets");
-    require_frames(3);
+    require_frames(4);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1569,8 +1558,7 @@ module seaspray_tb;
     int saturate_expected [2];
     int zero_slopes [2];
     int zero_expected [2];
-    logic [4:0] events;
-    watchdog_cycles = 500000;
+    watchdog_cycles = 600000;
     load_weights("short", "weights.hex", 0);
     load_weights("saturate", "weights.hex", 1);
     load_weights("zero", "weights.hex", 2);
@@ -1587,7 +1575,7 @@ module seaspray_tb;
     end
     load_expect("workload", "cold0.hex", long_expected);
     load_expect("pupil_change", "expect1.hex", pupil_expected);
-    setup("short");
+    setup();
 
     // slope_last on beat 999, then a normal frame warm from the short one
     queue_frame(short_slopes[0], 1000);
@@ -1635,6 +1623,11 @@ module seaspray_tb;
     wait_slopes_taken(1000 + 7 * FRAME_BEATS + 37);
     run_case_frame("zero", 0, zero_expected[0], 7);
     run_case_frame("zero", 1, zero_expected[1], 8);
+
+    // every frame has run, so a further start finds none
+    pulse_frame_start();
+    expect_no_frame(1500, "frame_start with no frame left");
+    expect_events(5'(1 << START_DISCARDED), "frame_start with no frame left");
 
     check_pupil_rows(0, 64, "after the cases");
     require_frames(8);
