@@ -1,0 +1,133 @@
+# SEASPRAY-CGR implementation: synthesis and layout of seaspray_tile and seaspray_top
+# Stages restart when the hash of their inputs changes (flow/lib/stamp.sh).
+
+include tools/tools.mk
+
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+STAMP = flow/lib/stamp.sh
+RTL = $(sort $(wildcard rtl/*.sv))
+TILE_RTL = rtl/seaspray_pkg.sv rtl/seaspray_clock_gate.sv $(sort $(wildcard rtl/seaspray_tile*.sv))
+MACRO_LIBS = $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+
+TILE = build/seaspray_tile
+TOP = build/seaspray_top
+TILE_SYNTH = build/synth/seaspray_tile
+TOP_SYNTH = build/synth/seaspray_top
+
+.PHONY: all tile top FORCE
+.PHONY: synth-tile floorplan-tile pdn-tile place-tile cts-tile eco-tile views-tile picture-tile check-tile
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top eco-top picture-top check-top
+.PHONY: early-tile early-top
+
+all: tile top
+tile: place-tile picture-tile check-tile
+top: place-top picture-top check-top
+
+# Tile synthesis
+synth-tile: $(TILE_SYNTH)/seaspray_tile.v
+$(TILE_SYNTH)/inputs.stamp: FORCE
+	@$(STAMP) $@ $(TILE_RTL) tools/synth_block.tcl tools/tools.mk constraints/seaspray_tile.func.sdc constraints/seaspray_tile.ports.sdc
+$(TILE_SYNTH)/seaspray_tile.v: $(TILE_SYNTH)/inputs.stamp
+	$(call synthesize,seaspray_tile,constraints/seaspray_tile.func.sdc,$(TILE_SYNTH),$(TILE_RTL))
+
+# Tile layout
+TILE_SETUP = flow/lib/common.tcl $(LAYOUT_HOOKS) flow/seaspray_tile/setup.tcl constraints/seaspray_tile.func.sdc constraints/seaspray_tile.ports.sdc
+
+floorplan-tile: $(TILE)/floorplan.odb
+$(TILE)/floorplan.stamp: $(TILE_SYNTH)/seaspray_tile.v FORCE
+	@$(STAMP) $@ $< $(TILE_SETUP) flow/lib/scan.tcl flow/seaspray_tile/floorplan.tcl
+$(TILE)/floorplan.odb: $(TILE)/floorplan.stamp
+	$(call layout,flow/seaspray_tile/floorplan.tcl,$(TILE)/floorplan.log)
+
+pdn-tile: $(TILE)/pdn.odb
+$(TILE)/pdn.stamp: $(TILE)/floorplan.odb FORCE
+	@$(STAMP) $@ $(TILE)/floorplan.def $(TILE_SETUP) flow/seaspray_tile/pdn.tcl
+$(TILE)/pdn.odb: $(TILE)/pdn.stamp
+	$(call layout,flow/seaspray_tile/pdn.tcl,$(TILE)/pdn.log)
+
+place-tile: $(TILE)/place.odb
+$(TILE)/place.stamp: $(TILE)/pdn.odb FORCE
+	@$(STAMP) $@ $(TILE)/pdn.def $(TILE_SETUP) flow/lib/scan.tcl flow/seaspray_tile/place.tcl
+$(TILE)/place.odb: $(TILE)/place.stamp
+	$(call layout,flow/seaspray_tile/place.tcl,$(TILE)/place.log)
+
+cts-tile: $(TILE)/cts.odb
+$(TILE)/cts.stamp: $(TILE)/place.odb FORCE
+	@$(STAMP) $@ $(TILE)/place.def $(TILE_SETUP) flow/seaspray_tile/cts.tcl
+$(TILE)/cts.odb: $(TILE)/cts.stamp
+	$(call layout,flow/seaspray_tile/cts.tcl,$(TILE)/cts.log)
+
+eco-tile: $(TILE)/eco.odb
+$(TILE)/eco.stamp: $(TILE)/cts.odb FORCE
+	@$(STAMP) $@ $(TILE)/cts.def $(TILE_SETUP) flow/lib/eco.tcl flow/seaspray_tile/eco.tcl
+$(TILE)/eco.odb: $(TILE)/eco.stamp
+	$(call layout,flow/seaspray_tile/eco.tcl,$(TILE)/eco.log)
+
+# Tile views for the top, one corner a session
+views-tile: $(TILE)/views/seaspray_tile.lef
+$(TILE)/views.stamp: $(TILE)/cts.odb FORCE
+	@$(STAMP) $@ $(TILE)/cts.def $(TILE_SETUP) flow/seaspray_tile/abstract.tcl
+$(TILE)/views/seaspray_tile.lef: $(TILE)/views.stamp
+	$(call layout_with,VIEW_CORNER=fast,flow/seaspray_tile/abstract.tcl,$(TILE)/views_fast.log)
+	$(call layout_with,VIEW_CORNER=typical,flow/seaspray_tile/abstract.tcl,$(TILE)/views_typical.log)
+	$(call layout_with,VIEW_CORNER=slow,flow/seaspray_tile/abstract.tcl,$(TILE)/views_slow.log)
+
+picture-tile: runs/seaspray_tile_place.png
+runs/seaspray_tile_place.png: $(TILE)/place.odb flow/checks/picture.tcl
+	BLOCK=seaspray_tile STAGE=place IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/checks/picture.tcl > $(TILE)/picture.log 2>&1
+
+check-tile:
+	BLOCK=seaspray_tile openroad -no_init -exit flow/checks/check_layout.tcl
+
+early-tile:
+	signoff run signoff/seaspray_tile.toml --early $(TILE)/place.def
+
+# Top synthesis, with the tile as a hardened block by its slow view
+synth-top: $(TOP_SYNTH)/seaspray_top.v
+$(TOP_SYNTH)/inputs.stamp: $(TILE)/views/seaspray_tile.lef FORCE
+	@$(STAMP) $@ $(RTL) tools/synth_block.tcl tools/tools.mk constraints/seaspray_top.func.sdc constraints/seaspray_top.ports.sdc $(TILE)/views/seaspray_tile_slow.lib
+$(TOP_SYNTH)/seaspray_top.v: $(TOP_SYNTH)/inputs.stamp
+	$(call synthesize,seaspray_top,constraints/seaspray_top.func.sdc,$(TOP_SYNTH),$(foreach lib,$(MACRO_LIBS) $(TILE)/views/seaspray_tile_slow.lib,-lib $(lib)) -blackbox seaspray_tile $(RTL))
+
+# Top layout
+TOP_SETUP = flow/lib/common.tcl $(LAYOUT_HOOKS) flow/seaspray_top/setup.tcl constraints/seaspray_top.func.sdc constraints/seaspray_top.ports.sdc $(TILE)/views/seaspray_tile.lef $(TILE)/views/seaspray_tile_slow.lib $(TILE)/views/seaspray_tile_fast.lib
+
+floorplan-top: $(TOP)/floorplan.odb
+$(TOP)/floorplan.stamp: $(TOP_SYNTH)/seaspray_top.v FORCE
+	@$(STAMP) $@ $< $(TOP_SETUP) flow/lib/scan.tcl flow/seaspray_top/floorplan.tcl
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	$(call layout,flow/seaspray_top/floorplan.tcl,$(TOP)/floorplan.log)
+
+pdn-top: $(TOP)/pdn.odb
+$(TOP)/pdn.stamp: $(TOP)/floorplan.odb FORCE
+	@$(STAMP) $@ $(TOP)/floorplan.def $(TOP_SETUP) flow/seaspray_top/pdn.tcl
+$(TOP)/pdn.odb: $(TOP)/pdn.stamp
+	$(call layout,flow/seaspray_top/pdn.tcl,$(TOP)/pdn.log)
+
+place-top: $(TOP)/place.odb
+$(TOP)/place.stamp: $(TOP)/pdn.odb FORCE
+	@$(STAMP) $@ $(TOP)/pdn.def $(TOP_SETUP) flow/lib/scan.tcl flow/seaspray_top/place.tcl
+$(TOP)/place.odb: $(TOP)/place.stamp
+	$(call layout,flow/seaspray_top/place.tcl,$(TOP)/place.log)
+
+cts-top: $(TOP)/cts.odb
+$(TOP)/cts.stamp: $(TOP)/place.odb FORCE
+	@$(STAMP) $@ $(TOP)/place.def $(TOP_SETUP) flow/lib/scan.tcl flow/seaspray_top/cts.tcl
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(call layout,flow/seaspray_top/cts.tcl,$(TOP)/cts.log)
+
+eco-top: $(TOP)/eco.odb
+$(TOP)/eco.stamp: $(TOP)/cts.odb FORCE
+	@$(STAMP) $@ $(TOP)/cts.def $(TOP_SETUP) flow/lib/eco.tcl flow/seaspray_top/eco.tcl
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	$(call layout,flow/seaspray_top/eco.tcl,$(TOP)/eco.log)
+
+picture-top: runs/seaspray_top_place.png
+runs/seaspray_top_place.png: $(TOP)/place.odb flow/checks/picture.tcl
+	BLOCK=seaspray_top STAGE=place IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/checks/picture.tcl > $(TOP)/picture.log 2>&1
+
+check-top:
+	BLOCK=seaspray_top openroad -no_init -exit flow/checks/check_layout.tcl
+
+early-top:
+	signoff run signoff/seaspray_top.toml --early $(TOP)/place.def

@@ -1,0 +1,17 @@
+# Layout picture of one stage's DEF: BLOCK, STAGE and IMAGE from the environment
+set platform $::env(FLOW_HOME)/platforms/asap7
+set block $::env(BLOCK)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+if {$block eq "seaspray_top"} {
+  foreach macro {fakeram_256x128 fakeram7_256x256 fakeregfile_128x64} {
+    read_lef $platform/lef/$macro.lef
+  }
+  read_lef build/seaspray_tile/views/seaspray_tile.lef
+}
+read_def build/$block/$::env(STAGE).def
+
+save_image -resolution [expr {$block eq "seaspray_tile" ? 0.1 : 0.5}] $::env(IMAGE)

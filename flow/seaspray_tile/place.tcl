@@ -1,0 +1,43 @@
+# seaspray_tile placement: scan stitching by location, then timing-driven placement
+source flow/seaspray_tile/setup.tcl
+source flow/lib/scan.tcl
+load_stage $build pdn
+read_sdc $sdc_func
+set_layout_rules
+
+# First placement, for the flops' places
+global_placement -density $place_density
+
+# Scan chains
+# Bands of 10 rows give chains that run back and forth across the tile.
+set elements [scan_elements clk {}]
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} { lappend chains $chain }
+stitch_chains $elements $chains [expr {10 * 270}]
+
+# Timing-driven placement
+global_placement -timing_driven -skip_initial_place -density $place_density
+estimate_parasitics -placement
+
+# Repair
+# scan_en is held by case analysis in both modes, and repair leaves such a net unbuffered,
+# so the case analysis is lifted while repair builds its tree.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+# Spare slack goes back to leakage: SLVT cells off the late paths return to LVT, which
+# keeps the SLVT share under its 28% bound.
+repair_timing -recover_power 100
+detailed_placement
+improve_placement
+check_placement
+
+save_stage $build place
+
+# Reports
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $reports/place_setup.txt
+report_checks -path_delay max -corner slow -group_path_count 200 -format end >> $reports/place_setup.txt
+report_design_area > $reports/place_area.txt
+report_timing_summary $reports/place_area.txt

@@ -1,0 +1,40 @@
+# seaspray_tile settings, by stage of the flow
+
+set block seaspray_tile
+set build build/seaspray_tile
+set reports $build/reports
+file mkdir $reports
+source flow/lib/common.tcl
+set_thread_count 8
+
+# Inputs
+set netlist build/synth/seaspray_tile/seaspray_tile.v
+set sdc_func constraints/seaspray_tile.func.sdc
+set sdc_shift constraints/seaspray_tile.shift.sdc
+
+# Floorplan
+# 428 rows (115.56 um) give the smallest top outline for the tile's area. A shorter
+# tile widens the five slots, and a taller one pushes the keep-out's clearance up.
+set rows 428
+set utilization 0.58
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M3
+
+# Routing
+set min_layer M2
+set max_layer M5
+
+# Scan
+set scan_chains 2
+
+# Placement
+set place_density 0.70
+
+if {![info exists corners]} { set corners {slow fast} }
+read_kit {}
+read_corners $corners {}

@@ -1,0 +1,76 @@
+# seaspray_top settings, by stage of the flow
+
+set block seaspray_top
+set build build/seaspray_top
+set reports $build/reports
+file mkdir $reports
+source flow/lib/common.tcl
+set_thread_count 8
+
+# Inputs
+set netlist build/synth/seaspray_top/seaspray_top.v
+set sdc_func constraints/seaspray_top.func.sdc
+set sdc_shift constraints/seaspray_top.shift.sdc
+set tile_views build/seaspray_tile/views
+set macro_lefs [list \
+  $platform/lef/fakeram_256x128.lef \
+  $platform/lef/fakeram7_256x256.lef \
+  $platform/lef/fakeregfile_128x64.lef \
+  $tile_views/seaspray_tile.lef]
+set macro_libs [list \
+  [dict create typical $nldm/fakeram_256x128.lib] \
+  [dict create typical $nldm/fakeram7_256x256.lib] \
+  [dict create typical $nldm/fakeregfile_128x64.lib] \
+  [dict create slow $tile_views/seaspray_tile_slow.lib fast $tile_views/seaspray_tile_fast.lib]]
+
+# Outline
+set aspect 1.25
+set keepout_share 0.06
+set channel 12.0
+set margin 12.0
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set macro_halo 2.0
+
+# Slots: four rows of five, each a bank and its tile side by side. The gap between
+# bank and tile holds the bank wrapper's hold register and multiplexers.
+set bank_gap 16.0
+# Slot of each band, as {row column}, in the order of the bands. The serpentine keeps
+# every band beside its halo neighbours.
+set band_slots {
+  {2 0} {3 0} {3 1} {2 1} {2 2} {3 2} {3 3} {3 4}
+  {2 4} {2 3} {1 3} {1 4} {0 4} {0 3} {0 2} {0 1}
+}
+set slope_slots {{0 0} {1 0}}
+# The tile's halo_n_ port takes the previous band, halo_s_ the next.
+set previous_band_edge north
+
+# Unit placement by instance name, the first group that matches a cell takes it.
+# The hub holds the slope reader's output register as well: its rhs_ bus goes to every
+# tile as the broadcast does, while the rest of the reader stays by the slope macros.
+set unit_groups {
+  hub {u_sequencer.* u_broadcast.* u_step.* u_weights.* u_reader.rhs_* u_bridge.*}
+  estimate {u_estimate.*}
+  slope {u_ingress.* u_reader.* u_slope_*}
+}
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Routing
+set min_layer M2
+set max_layer M7
+
+# Scan: chains 0 to 14 on clk, chain 15 on hclk
+set clk_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+set hclk_chains {15}
+set tile_chains 2
+
+# Placement
+set place_density 0.60
+
+if {![info exists corners]} { set corners {slow fast} }
+read_kit $macro_lefs
+read_corners $corners $macro_libs

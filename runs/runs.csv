@@ -1,0 +1,10 @@
+run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
+tile_1,placement,41.2,0,-9.8,,not routed,9333
+tile_1,clock tree,24.9,0,10.0,,not routed,9892
+tile_2,placement,47.4,0,-9.7,0.099,not routed,9436
+tile_2,clock tree,7.8,0,10.0,,not routed,10114
+top_1,placement,-441.6,-231409.8,2.2,0.100,not routed,291065
+top_1 latency trial,placement,-585.8,-985096.2,-239.2,,not routed,291558
+top_2 earlier draw,placement,-390.7,-183261.2,4.7,0.094,not routed,292568
+top_2,placement,-584.1,-338254.2,5.1,0.087,not routed,292093
+top_3,clock tree,-376.7,-289705.8,2.5,,not routed,295493
