@@ -39,6 +39,6 @@ Repair had swapped many cells to SLVT. We added a pass of ``repair_timing -recov
      -
      - 293.0
 
-The worst path after the tree runs from the boundary register ``alpha[3]`` into the update multiplier (``u_update.u_alpha_q.partial[0][18]``). The early sign-off run on this placement (``signoff run signoff/seaspray_tile.toml --early build/seaspray_tile/place.def``, with a design description of our own in a scratch copy, since the project's is not written yet) passed placement, exceptions, constrained and sdc. The layout check passed all ten items.
+The worst path after the tree runs from the boundary register ``alpha[3]`` into the update multiplier (``u_update.u_alpha_q.partial[0][18]``). The early sign-off run on this placement (``make early-tile``) passed lock, placement, exceptions, constrained and sdc. The layout check passed all ten items.
 
 Not run: routing and the full sign-off.

@@ -14,4 +14,8 @@ if {$block eq "seaspray_top"} {
 }
 read_def build/$block/$::env(STAGE).def
 
-save_image -resolution [expr {$block eq "seaspray_tile" ? 0.1 : 0.5}] $::env(IMAGE)
+set resolution [expr {$block eq "seaspray_tile" ? 0.1 : 0.5}]
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE)
