@@ -5,7 +5,10 @@ set build build/seaspray_tile
 set reports $build/reports
 file mkdir $reports
 source flow/lib/common.tcl
-set_thread_count 8
+# Threads stay fixed so that runs repeat exactly; LAYOUT_THREADS shares the machine.
+set threads 8
+if {[info exists ::env(LAYOUT_THREADS)]} { set threads $::env(LAYOUT_THREADS) }
+set_thread_count $threads
 
 # Inputs
 set netlist build/synth/seaspray_tile/seaspray_tile.v
