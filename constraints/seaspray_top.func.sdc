@@ -20,6 +20,8 @@ source constraints/seaspray_top.ports.sdc
 # scan_en holds every flop's SE pin low here, so no functional path ends at a scan
 # input. The library's SI checks carry no condition on SE, and the chain's hops between
 # tiles and across the spine would otherwise be timed as one-cycle paths. Hold stays.
+# The layout check's scan_enable item proves that every SE pin and every tile's scan_en
+# follow the port without inversion, which this exception rests on.
 set_false_path -setup -to [get_pins */SI]
 # For the same reason the chains' joins into the tiles and the scan outputs carry only
 # shift data; the tiles' own scan inputs end on their flops' SI pins.

@@ -222,6 +222,50 @@ check scan_coverage [expr {[llength $unscanned] == 0 && $flops > 0}] "[llength $
 set balanced [expr {$block eq "seaspray_tile" ? $lengths : [lrange $lengths 0 [llength $clk_chains]-1]}]
 check scan_balance [expr {[tcl::mathfunc::max {*}$balanced] - [tcl::mathfunc::min {*}$balanced] <= [expr {$block eq "seaspray_tile" ? 1 : 64}]}] "chain lengths $lengths"
 
+# Scan enable
+# The functional mode holds scan_en at 0 and drops setup checks at the SI pins, which
+# is exact only if every flop's SE and every tile's scan_en follow the port without
+# inversion. Walk forward from the port through buffers and inverters, counting them.
+set polarity [dict create]
+set queue [list [[$top findBTerm scan_en] getNet] 0]
+set seen {}
+while {[llength $queue]} {
+  set queue [lassign $queue net inverted]
+  if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set flip [expr {[string match INV* $master] ? 1 - $inverted : $inverted}]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} { lappend queue [$output getNet] $flip }
+      }
+    } else {
+      dict set polarity "[$inst getName]/[[$iterm getMTerm] getName]" $inverted
+    }
+  }
+}
+set wrong {}
+foreach inst [$top getInsts] {
+  set master [$inst getMaster]
+  if {[string match SDFH* [$master getName]]} {
+    set pin SE
+  } elseif {[$master isBlock] && [$inst findITerm scan_en] ne "NULL"} {
+    set pin scan_en
+  } else {
+    continue
+  }
+  set key "[$inst getName]/$pin"
+  if {![dict exists $polarity $key]} {
+    lappend wrong "$key not on scan_en"
+  } elseif {[dict get $polarity $key]} {
+    lappend wrong "$key inverted"
+  }
+}
+check scan_enable [expr {[llength $wrong] == 0 && $flops > 0}] "[llength $wrong] enable pins off the port, first [lrange $wrong 0 2]"
+
 if {$block eq "seaspray_top"} {
   source flow/checks/check_top.tcl
 }
