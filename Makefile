@@ -131,3 +131,15 @@ check-top:
 
 early-top:
 	signoff run signoff/seaspray_top.toml --early $(TOP)/place.def
+
+# Own checks
+.PHONY: slvt-tile slvt-top own-checks
+own-checks: slvt-tile slvt-top
+
+# SLVT share of a level's layout; the top's second count takes in every tile's cells
+CHECK_STAGE = place
+slvt-tile:
+	python3 flow/checks/slvt_share.py $(TILE)/$(CHECK_STAGE).def
+slvt-top:
+	python3 flow/checks/slvt_share.py $(TOP)/$(CHECK_STAGE).def
+	python3 flow/checks/slvt_share.py $(TOP)/$(CHECK_STAGE).def --block seaspray_tile=$(TILE)/$(CHECK_STAGE).def
