@@ -133,8 +133,8 @@ early-top:
 	signoff run signoff/seaspray_top.toml --early $(TOP)/place.def
 
 # Own checks
-.PHONY: slvt-tile slvt-top own-checks
-own-checks: slvt-tile slvt-top
+.PHONY: slvt-tile slvt-top reset-x own-checks
+own-checks: slvt-tile slvt-top reset-x
 
 # SLVT share of a level's layout; the top's second count takes in every tile's cells
 CHECK_STAGE = place
@@ -143,3 +143,12 @@ slvt-tile:
 slvt-top:
 	python3 flow/checks/slvt_share.py $(TOP)/$(CHECK_STAGE).def
 	python3 flow/checks/slvt_share.py $(TOP)/$(CHECK_STAGE).def --block seaspray_tile=$(TILE)/$(CHECK_STAGE).def
+
+# Reset check of the RTL; SIM_RTL can point at a changed copy of rtl/
+SIM_RTL = rtl
+CHECKS = build/checks
+reset-x:
+	mkdir -p $(CHECKS)
+	tools/simulate.sh rtl reset_x_tb $(CHECKS)/reset_x.log $(SIM_RTL)/seaspray_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard $(SIM_RTL)/*.sv))) $(SIM_RTL)/macros/*.sv tb/models/icg_cell.sv tb/reset_x_tb.sv
+	grep -v "^ *$$" $(CHECKS)/reset_x.log | tail -11
+	grep -q "^RESET X PASS" $(CHECKS)/reset_x.log
