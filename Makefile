@@ -133,8 +133,8 @@ early-top:
 	signoff run signoff/seaspray_top.toml --early $(TOP)/place.def
 
 # Own checks
-.PHONY: slvt-tile slvt-top reset-x own-checks
-own-checks: slvt-tile slvt-top reset-x
+.PHONY: slvt-tile slvt-top reset-x reset-x-gates scan-tile scan-top own-checks
+own-checks: slvt-tile slvt-top reset-x reset-x-gates scan-tile scan-top
 
 # SLVT share of a level's layout; the top's second count takes in every tile's cells
 CHECK_STAGE = place
@@ -152,3 +152,42 @@ reset-x:
 	tools/simulate.sh rtl reset_x_tb $(CHECKS)/reset_x.log $(SIM_RTL)/seaspray_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard $(SIM_RTL)/*.sv))) $(SIM_RTL)/macros/*.sv tb/models/icg_cell.sv tb/reset_x_tb.sv
 	grep -v "^ *$$" $(CHECKS)/reset_x.log | tail -11
 	grep -q "^RESET X PASS" $(CHECKS)/reset_x.log
+
+# Netlists of the placed levels and the kit's cell models for gate-level runs
+GATES = build/gates
+CELL_MODELS = $(GATES)/asap7_cells.v
+$(CELL_MODELS): flow/checks/cell_models.py
+	mkdir -p $(GATES)
+	python3 $< $(PLATFORM)/verilog/stdcell $@
+$(GATES)/seaspray_tile.v: $(TILE)/place.odb flow/checks/write_netlist.tcl
+	mkdir -p $(GATES)
+	$(call layout_with,ODB=$< NETLIST=$@,flow/checks/write_netlist.tcl,$(GATES)/seaspray_tile.log)
+$(GATES)/seaspray_top.v: $(TOP)/place.odb flow/checks/write_netlist.tcl
+	mkdir -p $(GATES)
+	$(call layout_with,ODB=$< NETLIST=$@,flow/checks/write_netlist.tcl,$(GATES)/seaspray_top.log)
+
+# Reset check of the placed top with its placed tiles, scan held off
+TOP_GATES = $(CELL_MODELS) $(GATES)/seaspray_tile.v $(GATES)/seaspray_top.v
+reset-x-gates: $(TOP_GATES)
+	mkdir -p $(CHECKS)
+	tools/simulate.sh gates reset_x_tb $(CHECKS)/reset_x_gates.log $(TOP_GATES) rtl/macros/*.sv tb/reset_x_tb.sv +netlist
+	grep -v "^ *$$" $(CHECKS)/reset_x_gates.log | tail -11
+	grep -q "^RESET X PASS" $(CHECKS)/reset_x_gates.log
+
+# Scan shift through every chain. The expected flop count is every SDFH instance in
+# the netlists, the tile's counted once for each instance of the tile in the top.
+SCAN_TILE_NETLIST = $(GATES)/seaspray_tile.v
+scan-tile: $(CELL_MODELS) $(SCAN_TILE_NETLIST)
+	mkdir -p $(CHECKS)
+	flops=$$(grep -c "^ *SDFH" $(SCAN_TILE_NETLIST)); \
+	SIM_DEFINE=SCAN_TILE tools/simulate.sh gates scan_shift_tb $(CHECKS)/scan_tile.log $(CELL_MODELS) $(SCAN_TILE_NETLIST) tb/scan_shift_tb.sv +flops=$$flops
+	grep "^chain\|^chains\|ERROR\|SCAN SHIFT" $(CHECKS)/scan_tile.log
+	grep -q "^SCAN SHIFT PASS" $(CHECKS)/scan_tile.log
+
+scan-top: $(TOP_GATES)
+	mkdir -p $(CHECKS)
+	flops=$$(( $$(grep -c "^ *SDFH" $(GATES)/seaspray_top.v) + \
+	  $$(grep -c "^ *seaspray_tile " $(GATES)/seaspray_top.v) * $$(grep -c "^ *SDFH" $(GATES)/seaspray_tile.v) )); \
+	tools/simulate.sh gates scan_shift_tb $(CHECKS)/scan_top.log $(TOP_GATES) rtl/macros/*.sv tb/scan_shift_tb.sv +flops=$$flops
+	grep "^chain\|^chains\|ERROR\|SCAN SHIFT" $(CHECKS)/scan_top.log
+	grep -q "^SCAN SHIFT PASS" $(CHECKS)/scan_top.log
