@@ -177,7 +177,7 @@ Coverage
      - 100% (305 of 305)
      - 100% (85 of 85)
 
-The only failed item at each level was the pending row for coverage, which the command asks to remove once coverage passes, so the row is gone. These branches of the top were not reached:
+The only failed item at each level was the pending row for coverage, which the command asks to remove once coverage passes, so the row is gone. Run again without it (``--out build/cov2``), the top's coverage passed all three items and the run ended SIGNOFF PARTIAL. These branches of the top were not reached:
 
 .. list-table::
    :header-rows: 1
