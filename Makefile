@@ -90,7 +90,7 @@ $(TOP_SYNTH)/seaspray_top.v: $(TOP_SYNTH)/inputs.stamp
 	$(call synthesize,seaspray_top,constraints/seaspray_top.func.sdc,$(TOP_SYNTH),$(foreach lib,$(MACRO_LIBS) $(TILE)/views/seaspray_tile_slow.lib,-lib $(lib)) -blackbox seaspray_tile $(RTL))
 
 # Top layout
-TOP_SETUP = flow/lib/common.tcl $(LAYOUT_HOOKS) flow/seaspray_top/setup.tcl constraints/seaspray_top.func.sdc constraints/seaspray_top.ports.sdc $(TILE)/views/seaspray_tile.lef $(TILE)/views/seaspray_tile_slow.lib $(TILE)/views/seaspray_tile_fast.lib
+TOP_SETUP = flow/lib/common.tcl $(LAYOUT_HOOKS) flow/seaspray_top/setup.tcl constraints/seaspray_top.func.sdc constraints/seaspray_top.ports.sdc $(TILE)/views/seaspray_tile.lef $(TILE)/views/seaspray_tile_slow.lib $(TILE)/views/seaspray_tile_fast.lib $(TILE)/scan_chains.txt
 
 floorplan-top: $(TOP)/floorplan.odb
 $(TOP)/floorplan.stamp: $(TOP_SYNTH)/seaspray_top.v FORCE
@@ -180,14 +180,14 @@ SCAN_TILE_NETLIST = $(GATES)/seaspray_tile.v
 scan-tile: $(CELL_MODELS) $(SCAN_TILE_NETLIST)
 	mkdir -p $(CHECKS)
 	flops=$$(grep -c "^ *SDFH" $(SCAN_TILE_NETLIST)); \
-	SIM_DEFINE=SCAN_TILE tools/simulate.sh gates scan_shift_tb $(CHECKS)/scan_tile.log $(CELL_MODELS) $(SCAN_TILE_NETLIST) tb/scan_shift_tb.sv +flops=$$flops
-	grep "^chain\|^chains\|ERROR\|SCAN SHIFT" $(CHECKS)/scan_tile.log
+	SIM_DEFINE=SCAN_TILE tools/simulate.sh gates scan_shift_tb $(CHECKS)/scan_tile.log $(CELL_MODELS) $(SCAN_TILE_NETLIST) tb/scan_shift_tb.sv +flops=$$flops +element=1
+	grep "^chain\|^chains\|^longest\|ERROR\|SCAN SHIFT" $(CHECKS)/scan_tile.log
 	grep -q "^SCAN SHIFT PASS" $(CHECKS)/scan_tile.log
 
 scan-top: $(TOP_GATES)
 	mkdir -p $(CHECKS)
 	flops=$$(( $$(grep -c "^ *SDFH" $(GATES)/seaspray_top.v) + \
 	  $$(grep -c "^ *seaspray_tile " $(GATES)/seaspray_top.v) * $$(grep -c "^ *SDFH" $(GATES)/seaspray_tile.v) )); \
-	tools/simulate.sh gates scan_shift_tb $(CHECKS)/scan_top.log $(TOP_GATES) rtl/macros/*.sv tb/scan_shift_tb.sv +flops=$$flops
-	grep "^chain\|^chains\|ERROR\|SCAN SHIFT" $(CHECKS)/scan_top.log
+	tools/simulate.sh gates scan_shift_tb $(CHECKS)/scan_top.log $(TOP_GATES) rtl/macros/*.sv tb/scan_shift_tb.sv +flops=$$flops +element=$$(sort -n $(TILE)/scan_chains.txt | tail -1)
+	grep "^chain\|^chains\|^longest\|ERROR\|SCAN SHIFT" $(CHECKS)/scan_top.log
 	grep -q "^SCAN SHIFT PASS" $(CHECKS)/scan_top.log

@@ -28,8 +28,8 @@ These are the project's own checks for what the sign-off command does not measur
      - fails on an open scan input and on a skipped flop
    * - ``make scan-top``
      - the same at the top, tiles included
-     - all 16 chains shift; **fails** on balance (647 to 41,219 flops)
-     -
+     - all 16 chains shift; first **failed** on balance (647 to 41,219 flops), passes since the stitching weighs the tiles' chains (longest 21,049 against a mean of 15,072)
+     - fails on the earlier stitching
    * - sign-off coverage
      - 90% of lines and branches
      - top 99.06% and 98.20%, tile 100% and 100%
@@ -112,7 +112,7 @@ The cause is the AHB-Lite slave's ``state`` register (``u_ahb.state``). In reset
 Scan shift
 ----------
 
-``tb/scan_shift_tb.sv`` holds ``scan_en`` and ``test_mode`` high, runs both clocks at 100 MHz and leaves the functional inputs open. Each chain gets its own pseudo-random sequence. The netlist starts unknown, so the first known bit at ``scan_out`` gives the chain's length, and from then on every bit must equal the bit sent that many shifts before, inverted when the length is odd. The run goes on until every chain has shown 512 bits. The chain lengths must add up to the SDFH flops of the netlists (at the top, the top's own plus 16 times the tile's), and the chains of ``clk`` must be balanced: within one flop in the tile, and within 64 flops at the top, the bound that the layout check uses.
+``tb/scan_shift_tb.sv`` holds ``scan_en`` and ``test_mode`` high, runs both clocks at 100 MHz and leaves the functional inputs open. Each chain gets its own pseudo-random sequence. The netlist starts unknown, so the first known bit at ``scan_out`` gives the chain's length, and from then on every bit must equal the bit sent that many shifts before, inverted when the length is odd. The run goes on until every chain has shown 512 bits. The chain lengths must add up to the SDFH flops of the netlists (at the top, the top's own plus 16 times the tile's), and the chains of ``clk`` must be balanced. The first version asked for lengths within one flop in the tile and 64 flops at the top. The present one asks that the longest ``clk`` chain stay under the mean plus the largest element that can't be cut (``+element``: one flop in the tile, a tile's chain of 6,763 flops at the top), since the longest chain sets the shift time and the tiles' 32 chains can't be spread evenly over 15.
 
 The kit ships cell models for RVT only. ``flow/checks/cell_models.py`` writes LVT and SLVT copies into build/gates, gives flop and latch outputs a 10 ps delay so that a flop behind a clock gate takes its neighbour's old value in a zero-delay run, and adds empty models for taps, fillers and decaps. The SRAMs use the models in rtl/macros, and the top runs with the placed tile's netlist in each of its 16 slots.
 
@@ -157,7 +157,21 @@ At the top every chain shifts its sequence intact, with the right inversion, and
     ERROR: tb/scan_shift_tb.sv:143: clk chains run from 647 to 41219 flops, more than 64 apart
     SCAN SHIFT FAIL: 1 faults
 
-The stitching cuts the serpentine into equal runs of elements, and each of the tiles' 32 chains is one element although it holds 6,763 flops. The layout check counts elements the same way, so its balance item passes. Balanced chains would hold about 15,073 flops each. The longest chain sets the shift time of every pattern, and it is 2.7 times that. The fix is to cut the serpentine by flop count, so that a tile's chain weighs 6,763. The miss stays listed in signoff/pending (``scan_balance``).
+The stitching cuts the serpentine into equal runs of elements, and each of the tiles' 32 chains is one element although it holds 6,763 flops. The layout check counts elements the same way, so its balance item passes. Balanced chains would hold about 15,073 flops each. The longest chain sets the shift time of every pattern, and it is 2.7 times that. The fix is to cut the serpentine by flop count, so that a tile's chain weighs 6,763. The stitching (``stitch_chains`` in flow/lib/scan.tcl) now weighs each element by its flops, reading the tile's chain lengths from the file that the tile's placement writes (build/seaspray_tile/scan_chains.txt), and puts each element into the chain in which its middle falls. The layout check weighs them the same way. On the next placement of the top (``make place-top`` at commit c129636's flow with this change) every chain shifts intact and the check passes::
+
+    chain 3: length 20289, inverted, 1272 bits compared
+    chain 12: length 21049, inverted, 512 bits compared
+    chain 15: length 395, inverted, 21166 bits compared
+    longest clk chain 21049 flops, mean 15072
+    chains hold all 226484 flops of the netlist
+    SCAN SHIFT PASS
+
+Two chains must hold three of the tiles' chains, because 32 of them go into 15 chains, so 20,289 flops is the least that the longest can hold. The same check on the netlist of the earlier placement, with the earlier stitching, fails and exits with 1::
+
+    ERROR: tb/scan_shift_tb.sv:146: longest clk chain 41490 flops, not under the mean 15343 plus 6763
+    SCAN SHIFT FAIL: 1 faults
+
+That netlist had 230,552 flops on its chains: it was a placement, with the earlier stitching, of a draft of the top's RTL with 4,068 more flops in added pipeline stages.
 
 Coverage
 --------

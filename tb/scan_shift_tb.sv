@@ -5,16 +5,15 @@ module scan_shift_tb;
 
   localparam int PATTERN_BITS = 512;
 
-// Chains 0 to CLK_CHAINS-1 are on clk and must differ in length by BALANCE at most.
-// At the top the bound is in flops, the tiles' included, which is the shift length.
+// Chains 0 to CLK_CHAINS-1 are on clk. The longest sets the shift time and must stay
+// under their mean plus the largest element that can't be cut (+element, in flops: one
+// flop in the tile, a tile's chain at the top).
 `ifdef SCAN_TILE
   localparam int CHAINS = 2;
   localparam int CLK_CHAINS = 2;
-  localparam int BALANCE = 1;
 `else
   localparam int CHAINS = 16;
   localparam int CLK_CHAINS = 15;
-  localparam int BALANCE = 64;
 `endif
 
   // shift clock, 100 MHz on both clocks
@@ -117,7 +116,8 @@ module scan_shift_tb;
   task automatic report();
     int failed = 0;
     int total = 0;
-    int shortest;
+    int clk_total;
+    int element;
     int longest;
     for (int chain = 0; chain < CHAINS; chain++) begin
       total += length[chain];
@@ -133,15 +133,20 @@ module scan_shift_tb;
                  length[chain][0] ? "inverted" : "true", compared[chain]);
       end
     end
-    shortest = length[0];
     longest = length[0];
-    for (int chain = 1; chain < CLK_CHAINS; chain++) begin
-      shortest = length[chain] < shortest ? length[chain] : shortest;
+    clk_total = 0;
+    for (int chain = 0; chain < CLK_CHAINS; chain++) begin
       longest = length[chain] > longest ? length[chain] : longest;
+      clk_total += length[chain];
     end
-    if (longest - shortest > BALANCE) begin
-      $error("clk chains run from %0d to %0d flops, more than %0d apart", shortest, longest, BALANCE);
+    if (!$value$plusargs("element=%d", element)) begin
+      $error("no +element given");
       failed++;
+    end else if (longest * CLK_CHAINS >= clk_total + element * CLK_CHAINS) begin
+      $error("longest clk chain %0d flops, not under the mean %0d plus %0d", longest, clk_total / CLK_CHAINS, element);
+      failed++;
+    end else begin
+      $display("longest clk chain %0d flops, mean %0d", longest, clk_total / CLK_CHAINS);
     end
     if (total != flops) begin
       $error("chains hold %0d flops, the netlist has %0d", total, flops);

@@ -172,6 +172,13 @@ proc scan_load {net} {
 set stitched [dict create]
 set broken {}
 set lengths {}
+set weight 1
+if {$block eq "seaspray_top"} {
+  if {[catch {read_chain_lengths $tile_chain_file} tile_chain_lengths]} {
+    check scan_chains 0 $tile_chain_lengths
+    finish
+  }
+}
 for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
   set net [[$top findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
@@ -193,12 +200,15 @@ for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
     if {[[$inst getMaster] isBlock]} {
       set out [$inst findITerm [string map {scan_in scan_out} [[$next getMTerm] getName]]]
       lappend clocks clk
+      regexp {\[(\d+)\]} [[$next getMTerm] getName] - block_chain
+      incr length [lindex $tile_chain_lengths $block_chain]
+      set weight [tcl::mathfunc::max $weight [lindex $tile_chain_lengths $block_chain]]
     } else {
       dict set stitched [$inst getName] $chain
       set out [$inst findITerm QN]
       lappend clocks [clock_source [$inst findITerm CLK]]
+      incr length
     }
-    incr length
     set last $inst
     set net [$out getNet]
   }
@@ -218,9 +228,13 @@ foreach inst [$top getInsts] {
 }
 check scan_chains [expr {[llength $broken] == 0}] [join $broken "; "]
 check scan_coverage [expr {[llength $unscanned] == 0 && $flops > 0}] "[llength $unscanned] of $flops flops off the chains, first [lrange $unscanned 0 2]"
-# Chains of one clock are balanced; the top's hclk chain is as long as that domain.
+# Shift time is set by the longest chain of a clock, which may exceed the mean by less
+# than its largest element (a flop, or a tile's chain at the top, which can't be cut).
+# The top's hclk chain is as long as that domain.
 set balanced [expr {$block eq "seaspray_tile" ? $lengths : [lrange $lengths 0 [llength $clk_chains]-1]}]
-check scan_balance [expr {[tcl::mathfunc::max {*}$balanced] - [tcl::mathfunc::min {*}$balanced] <= [expr {$block eq "seaspray_tile" ? 1 : 64}]}] "chain lengths $lengths"
+set mean [expr {double([::tcl::mathop::+ {*}$balanced]) / [llength $balanced]}]
+check scan_balance [expr {[tcl::mathfunc::max {*}$balanced] < $mean + $weight}] \
+  [format "longest chain %d flops against a mean of %.0f, lengths %s" [tcl::mathfunc::max {*}$balanced] $mean $lengths]
 
 # Scan enable
 # The functional mode holds scan_en at 0 and drops setup checks at the SI pins, which

@@ -81,20 +81,24 @@ proc is_synchronizer_first {inst} {
 
 # Scan elements of one clock: {x y input_iterm output_iterm inst}. A hardened block's
 # chains come in as elements too, given as {instance chain_count}.
+# An element is a flop or a block's chain, weighted by the flops it holds.
+# blocks: pairs of a block instance and the list of its chains' lengths.
 proc scan_elements {clock blocks} {
   set elements {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     if {[clock_source [$inst findITerm CLK]] ne $clock} continue
     set box [$inst getBBox]
-    lappend elements [list [$box xCenter] [$box yCenter] [$inst findITerm SI] [$inst findITerm QN] $inst]
+    lappend elements [list [$box xCenter] [$box yCenter] [$inst findITerm SI] [$inst findITerm QN] $inst 1]
   }
-  foreach {inst chains} $blocks {
-    for {set chain 0} {$chain < $chains} {incr chain} {
+  foreach {inst lengths} $blocks {
+    set chain 0
+    foreach length $lengths {
       set input [$inst findITerm "scan_in\[$chain\]"]
       set output [$inst findITerm "scan_out\[$chain\]"]
       set box [$input getBBox]
-      lappend elements [list [$box xCenter] [$box yCenter] $input $output $inst]
+      lappend elements [list [$box xCenter] [$box yCenter] $input $output $inst $length]
+      incr chain
     }
   }
   return $elements
@@ -140,19 +144,32 @@ proc net_of {iterm name} {
   return $net
 }
 
-# Stitch elements into the chains named, cut into equal runs of the serpentine.
+# Stitch elements into the chains named, cut into runs of the serpentine that hold
+# equal numbers of flops. An element goes to the chain in which its middle falls.
 # chains: list of chain numbers of the scan_in and scan_out ports.
+# Returns the number of flops on each chain.
 proc stitch_chains {elements chains band} {
   set block [ord::get_db_block]
   set ordered [serpentine_order $elements $band]
   set count [llength $chains]
-  set total [llength $ordered]
+  set total 0
+  foreach element $ordered { incr total [lindex $element 5] }
+  for {set index 0} {$index < $count} {incr index} { set runs($index) {} }
+  set done 0
+  foreach element $ordered {
+    set weight [lindex $element 5]
+    set index [expr {min($count - 1, (2 * $done + $weight) * $count / (2 * $total))}]
+    lappend runs($index) $element
+    incr done $weight
+  }
   set report {}
+  set lengths {}
   for {set index 0} {$index < $count} {incr index} {
     set chain [lindex $chains $index]
-    set first [expr {$index * $total / $count}]
-    set last [expr {($index + 1) * $total / $count - 1}]
-    set run [lrange $ordered $first $last]
+    set run $runs($index)
+    set length 0
+    foreach element $run { incr length [lindex $element 5] }
+    lappend lengths $length
 
     # Move a synchronizer's first stage off the end of the chain.
     set tail [lindex $run end 4]
@@ -177,5 +194,23 @@ proc stitch_chains {elements chains band} {
     free_pin $scan_out
     $scan_out connect $previous
   }
-  return $report
+  return $lengths
+}
+
+# Chain lengths of a level, one line a chain, for the level above
+proc write_chain_lengths {lengths path} {
+  set handle [open $path w]
+  foreach length $lengths { puts $handle $length }
+  close $handle
+}
+
+proc read_chain_lengths {path} {
+  set handle [open $path]
+  set lengths [regexp -all -inline {\S+} [read $handle]]
+  close $handle
+  foreach length $lengths {
+    if {![string is integer -strict $length] || $length < 1} { error "bad chain length '$length' in $path" }
+  }
+  if {[llength $lengths] == 0} { error "no chain lengths in $path" }
+  return $lengths
 }

@@ -13,7 +13,8 @@ global_placement -density $place_density
 set elements [scan_elements clk {}]
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} { lappend chains $chain }
-stitch_chains $elements $chains [expr {10 * 270}]
+# The top weighs each of the tile's chains by its length when it cuts its own.
+write_chain_lengths [stitch_chains $elements $chains [expr {10 * 270}]] $build/scan_chains.txt
 
 # Timing-driven placement
 global_placement -timing_driven -skip_initial_place -density $place_density

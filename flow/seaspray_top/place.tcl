@@ -11,11 +11,12 @@ join_all_units
 global_placement -density $place_density
 
 # Scan chains
-# The tiles' own chains join the clk chains as single elements, and hclk flops get
-# a chain of their own. Bands of 40 rows give chains that sweep the die.
+# The tiles' own chains join the clk chains as elements weighted by their length, and
+# hclk flops get a chain of their own. Bands of 40 rows give chains that sweep the die.
+set tile_chain_lengths [read_chain_lengths $tile_chain_file]
 set tiles {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "seaspray_tile"} { lappend tiles $inst $tile_chains }
+  if {[[$inst getMaster] getName] eq "seaspray_tile"} { lappend tiles $inst $tile_chain_lengths }
 }
 stitch_chains [scan_elements clk $tiles] $clk_chains [expr {40 * 270}]
 stitch_chains [scan_elements hclk {}] $hclk_chains [expr {40 * 270}]
@@ -61,7 +62,7 @@ report_timing_summary $reports/place_area.txt
 # Stall and weight broadcast at every tile, with the distance from the hub register
 set handle [open $reports/place_broadcast.txt w]
 puts $handle "tile path startpoint slack_ps distance_um"
-foreach tile [lsort [lmap {inst chains} $tiles { $inst getName }]] {
+foreach tile [lsort [lmap {inst lengths} $tiles { $inst getName }]] {
   foreach {path ports} {stall stall weight {tap_weight* tap_source* tap_control*}} {
     set ends [find_timing_paths -to [get_pins [lmap port $ports { string cat $tile/ $port }]] \
       -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1]

@@ -69,7 +69,7 @@ set max_layer M7
 # Scan: chains 0 to 14 on clk, chain 15 on hclk
 set clk_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
 set hclk_chains {15}
-set tile_chains 2
+set tile_chain_file build/seaspray_tile/scan_chains.txt
 
 # Placement
 set place_density 0.60
