@@ -49,9 +49,14 @@ module seaspray_bank_bridge
   logic [TILES-1:0]              bank_select;
 
   // merge the new word into the row
+  // Each word goes in at a constant offset. Yosys writes a variable offset here as
+  // a partly out-of-range part-select, which Verilator 5.046 reads wrongly in the
+  // flattened top of the mutant check (every word lands in bits 31:0).
   always_comb begin
     merged = raw_rdata[bank];
-    merged[32 * word +: 32] = wdata;
+    for (int w = 0; w < 4; w++)
+      if (word == 2'(w))
+        merged[32 * w +: 32] = wdata;
   end
 
   always_ff @(posedge clk) begin
