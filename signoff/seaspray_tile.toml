@@ -59,6 +59,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to SDFHx1 after the floorplan and stitched by location after global placement"
 
+# The tile's own bench watches dot_sum, which the top's bench cannot see from the ports.
+[[extra_bench]]
+top = "seaspray_tile_tb"
+files = ["tb/seaspray_tile_tb.sv"]
+plusargs = ["+test=partial_sums"]
+
 # The testbench is the top's, so the top's SRAMs need their models at this level too.
 [[macro]]
 name = "fakeram_256x128"
