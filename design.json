@@ -13,6 +13,7 @@
     "rtl/seaspray_handshake_request.sv",
     "rtl/seaspray_handshake_response.sv",
     "rtl/seaspray_reduce.sv",
+    "rtl/seaspray_reset_bypass.sv",
     "rtl/seaspray_reset_pipeline.sv",
     "rtl/seaspray_reset_sync.sv",
     "rtl/seaspray_sequencer.sv",

@@ -14,6 +14,11 @@ module seaspray_reset_sync (
     second <= first;
   end
 
-  assign rst_sync_n = test_mode ? rst_n : second;
+  seaspray_reset_bypass u_bypass (
+    .test_mode  (test_mode),
+    .rst_n      (rst_n),
+    .rst_sync_n (second),
+    .rst_out_n  (rst_sync_n)
+  );
 
 endmodule
