@@ -1,10 +1,11 @@
 // Bank bridge: one AHB-Lite bank read, or read-modify-write of one word, at a time
 //
-// The bridge raises bridge_stall_req a cycle before it needs the bank port and
-// uses the port only in cycles where stall is high. A read takes one stalled
-// cycle and the row is captured in the next. A write keeps stall high for three
-// cycles (read, merge, write), so the sequencer cannot touch the row between the
-// read and the write.
+// Each bank wrapper registers the bridge's access and carries it out a cycle later, so the
+// bridge presents it in the cycle where it raises bridge_stall_req, and the bank uses it
+// in the stalled cycle that follows. A read takes one stalled cycle, the wrapper captures
+// the word in the next and the bridge takes it from there a cycle later. A write keeps stall
+// high for two cycles, the read and then the write of the row with the word merged in by
+// the wrapper, so the sequencer cannot touch the row between them.
 module seaspray_bank_bridge
   import seaspray_pkg::*;
 (
@@ -27,36 +28,31 @@ module seaspray_bank_bridge
   output logic [BANK_ADDRESS_WIDTH-1:0]          bridge_addr,
   output logic [TILES-1:0]                       bridge_ce,
   output logic                                   bridge_we,
-  output logic [BANK_WIDTH-1:0]                  bridge_wdata,
-  input  logic [TILES-1:0][BANK_WIDTH-1:0]       raw_rdata
+  output logic [1:0]                             bridge_word,
+  output logic [31:0]                            bridge_wdata,
+  input  logic [TILES-1:0][31:0]                 bank_rdata
 );
 
   typedef enum logic [2:0] {
     IDLE,
     ASK,
     READ,
-    LOAD,
-    WRITE
+    WRITE,
+    RETURN,
+    FETCH
   } state_t;
 
-  state_t                        state;
-  logic                          write;
-  logic [3:0]                    bank;
-  logic [1:0]                    word;
-  logic [31:0]                   wdata;
-  logic [BANK_WIDTH-1:0]         row_data;
-  logic [BANK_WIDTH-1:0]         merged;
-  logic [TILES-1:0]              bank_select;
+  state_t           state;
+  logic             write;
+  logic [3:0]       bank;
+  logic [TILES-1:0] bank_select;
+  logic [31:0]      bank_word;
 
-  // merge the new word into the row
-  // Each word goes in at a constant offset. Yosys writes a variable offset here as
-  // a partly out-of-range part-select, which Verilator 5.046 reads wrongly in the
-  // flattened top of the mutant check (every word lands in bits 31:0).
+  // Only the bank that was read returns a word that is not zero.
   always_comb begin
-    merged = raw_rdata[bank];
-    for (int w = 0; w < 4; w++)
-      if (word == 2'(w))
-        merged[32 * w +: 32] = wdata;
+    bank_word = '0;
+    for (int index = 0; index < TILES; index++)
+      bank_word = bank_word | bank_rdata[index];
   end
 
   always_ff @(posedge clk) begin
@@ -65,9 +61,8 @@ module seaspray_bank_bridge
       write <= 1'b0;
       bank <= '0;
       bridge_addr <= '0;
-      word <= '0;
-      wdata <= '0;
-      row_data <= '0;
+      bridge_word <= '0;
+      bridge_wdata <= '0;
       access_done <= 1'b0;
       access_rdata <= '0;
     end else begin
@@ -79,8 +74,8 @@ module seaspray_bank_bridge
             write <= access_write;
             bank <= access_bank;
             bridge_addr <= access_row;
-            word <= access_word;
-            wdata <= access_wdata;
+            bridge_word <= access_word;
+            bridge_wdata <= access_wdata;
             state <= ASK;
           end
         end
@@ -90,26 +85,17 @@ module seaspray_bank_bridge
         end
 
         READ: begin
-          if (stall)
-            state <= LOAD;
+          state <= write ? WRITE : RETURN;
         end
 
-        LOAD: begin
-          row_data <= merged;
-          access_rdata <= raw_rdata[bank][32 * word +: 32];
-          if (write) begin
-            state <= WRITE;
-          end else begin
-            access_done <= 1'b1;
-            state <= IDLE;
-          end
+        WRITE, RETURN: begin
+          state <= FETCH;
         end
 
-        WRITE: begin
-          if (stall) begin
-            access_done <= 1'b1;
-            state <= IDLE;
-          end
+        FETCH: begin
+          access_rdata <= bank_word;
+          access_done <= 1'b1;
+          state <= IDLE;
         end
 
         default: begin
@@ -119,31 +105,28 @@ module seaspray_bank_bridge
     end
   end
 
-  // stall notice, one cycle ahead of each cycle that needs the port
+  // stall notice, one cycle ahead of each cycle where a bank uses the access
   always_comb begin
     case (state)
       ASK:     bridge_stall_req = 1'b1;
-      READ:    bridge_stall_req = write || !stall;
-      LOAD:    bridge_stall_req = write;
-      WRITE:   bridge_stall_req = !stall;
+      READ:    bridge_stall_req = write;
       default: bridge_stall_req = 1'b0;
     endcase
   end
 
-  // bank port
+  // bank port, presented a cycle before the bank carries it out
   always_comb begin
     bank_select = '0;
     bank_select[bank] = 1'b1;
   end
 
-  assign bridge_ce = (state == READ || state == WRITE) ? bank_select : '0;
-  assign bridge_we = (state == WRITE);
-  assign bridge_wdata = row_data;
+  assign bridge_ce = (state == ASK || (state == READ && write)) ? bank_select : '0;
+  assign bridge_we = (state == READ) && write;
 
 `ifndef SYNTHESIS
   // The sequencer's stall register must follow bridge_stall_req by one cycle.
   port_used_in_stall: assert property (@(posedge clk) disable iff (!rst_n)
-    (state == READ || state == WRITE || (state == LOAD && write)) |-> stall);
+    (state == READ || state == WRITE) |-> stall);
 `endif
 
 endmodule

@@ -1,5 +1,6 @@
 // Estimate output: stages each bank row of x_out and sends it as four beats on the estimate stream.
-// A captured row moves from the staging register into a two-row buffer, which the output register
+// A captured row reaches the staging register two cycles after est_capture, through two registers for
+// each band on the way from the tiles, and moves on into a two-row buffer, which the output register
 // drains one beat a cycle while est_ready is high. When the rows back up, est_stall_req stops the
 // sequencer before a row could be lost.
 module seaspray_estimate_out
@@ -27,7 +28,13 @@ module seaspray_estimate_out
   localparam int BEAT_BANKS = 4;
 
   // Staging register
+  // The x values of a capture arrive two cycles later, so the capture is delayed here and
+  // runs on through a stall.
   logic        capture;
+  logic        capture_seen;
+  logic        capture_last;
+  logic        take;
+  logic        take_last;
   logic [TILES-1:0][23:0] staging;
   logic        staging_full;
   logic        staging_last;
@@ -37,8 +44,22 @@ module seaspray_estimate_out
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      capture_seen <= 1'b0;
+      capture_last <= 1'b0;
+      take <= 1'b0;
+      take_last <= 1'b0;
+    end else begin
+      capture_seen <= capture;
+      capture_last <= est_row_last;
+      take <= capture_seen;
+      take_last <= capture_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       staging_full <= 1'b0;
-    end else if (capture) begin
+    end else if (take) begin
       staging_full <= 1'b1;
     end else if (move) begin
       staging_full <= 1'b0;
@@ -46,9 +67,9 @@ module seaspray_estimate_out
   end
 
   always_ff @(posedge clk) begin
-    if (capture) begin
+    if (take) begin
       staging <= est_x;
-      staging_last <= est_row_last;
+      staging_last <= take_last;
     end
   end
 
@@ -109,15 +130,17 @@ module seaspray_estimate_out
     end
   end
 
-  // The request is raised while the staging register and both buffer rows are full. A capture is taken
-  // only when the request was low in the cycle before, and captures are never back to back, so a capture
-  // always finds the staging register empty or moving. At full rate (a row every four cycles, est_ready
-  // high) a row stays for five cycles, so no more than two rows are held and the request stays low.
+  // The request is raised while the staging register and both buffer rows are full. A capture is made
+  // only when the request was low in the cycle before, so at most two rows were held then, and captures
+  // are at least four cycles apart. The row therefore always finds the staging register empty or moving
+  // when it arrives two cycles later, and the request that it raises still stops the sequencer before its
+  // next capture. At full rate (a row every four cycles, est_ready high) a row stays for five cycles, so
+  // no more than two rows are held and the request stays low.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       est_stall_req <= 1'b0;
     end else begin
-      est_stall_req <= (row_count_next + {1'b0, (staging_full & ~move) | capture}) == 2'(BUFFER_ROWS + 1);
+      est_stall_req <= (row_count_next + {1'b0, (staging_full & ~move) | take}) == 2'(BUFFER_ROWS + 1);
     end
   end
 
@@ -137,7 +160,7 @@ module seaspray_estimate_out
   end
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) capture |-> (!staging_full || move))
+  assert property (@(posedge clk) disable iff (!rst_n) take |-> (!staging_full || move))
     else $error("estimate row lost: staging register still full");
 `endif
 

@@ -1,4 +1,8 @@
-// Adds the 16 partial dot products in a registered two-level tree
+// Adds the 16 partial dot products: input register, two carry-save stages to two rows, one carry-propagate add
+//
+// The partial sums come through the band registers, a cycle behind the tiles' outputs, so the
+// input register takes them one stage after load. The tiles hold their sums from load until
+// the reduction has moved on, which the top-level assertion on dot_sum checks.
 module seaspray_reduce
   import seaspray_pkg::*;
 (
@@ -11,50 +15,79 @@ module seaspray_reduce
   output logic [63:0] sum
 );
 
-  localparam int GROUPS = TILES / 4;
+  // Each full-adder step takes three rows from the front of the list and appends two. Sixteen
+  // rows become six in three levels, and six become two in three more.
+  localparam int FIRST_ROWS = 6;
+  localparam int FIRST_STEPS = TILES - FIRST_ROWS;
+  localparam int FIRST_LIST = TILES + 2 * FIRST_STEPS;
+  localparam int SECOND_STEPS = FIRST_ROWS - 2;
+  localparam int SECOND_LIST = FIRST_ROWS + 2 * SECOND_STEPS;
 
-  // Four operands to one: two carry-save rows, then one carry-propagate add
-  function automatic logic [63:0] add4(input logic [63:0] a, input logic [63:0] b,
-                                       input logic [63:0] c, input logic [63:0] d);
-    logic [63:0] sum_first;
-    logic [63:0] carry_first;
-    logic [63:0] sum_second;
-    logic [63:0] carry_second;
-    sum_first = a ^ b ^ c;
-    carry_first = ((a & b) | (a & c) | (b & c)) << 1;
-    sum_second = sum_first ^ carry_first ^ d;
-    carry_second = ((sum_first & carry_first) | (sum_first & d) | (carry_first & d)) << 1;
-    return sum_second + carry_second;
-  endfunction
-
+  logic        fetch_valid;
   logic        input_valid;
+  logic        first_valid;
+  logic        second_valid;
   logic [TILES-1:0][63:0] input_sum;
-  logic        group_valid;
-  logic [63:0] group_sum [GROUPS];
+  logic [63:0] first_rows [FIRST_ROWS];
+  logic [63:0] second_rows [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      fetch_valid <= 1'b0;
       input_valid <= 1'b0;
-      group_valid <= 1'b0;
+      first_valid <= 1'b0;
+      second_valid <= 1'b0;
       sum_valid <= 1'b0;
     end else if (!stall) begin
-      input_valid <= load;
-      group_valid <= input_valid;
-      sum_valid <= group_valid;
+      fetch_valid <= load;
+      input_valid <= fetch_valid;
+      first_valid <= input_valid;
+      second_valid <= first_valid;
+      sum_valid <= second_valid;
+    end
+  end
+
+  // carry-save trees
+  logic [63:0] first_list [FIRST_LIST];
+  logic [63:0] second_list [SECOND_LIST];
+
+  always_comb begin
+    for (int row = 0; row < TILES; row++)
+      first_list[row] = input_sum[row];
+    for (int step = 0; step < FIRST_STEPS; step++) begin
+      first_list[TILES + 2 * step] = first_list[3 * step] ^ first_list[3 * step + 1] ^ first_list[3 * step + 2];
+      first_list[TILES + 2 * step + 1] = ((first_list[3 * step] & first_list[3 * step + 1])
+                                          | (first_list[3 * step] & first_list[3 * step + 2])
+                                          | (first_list[3 * step + 1] & first_list[3 * step + 2])) << 1;
+    end
+  end
+
+  always_comb begin
+    for (int row = 0; row < FIRST_ROWS; row++)
+      second_list[row] = first_rows[row];
+    for (int step = 0; step < SECOND_STEPS; step++) begin
+      second_list[FIRST_ROWS + 2 * step] = second_list[3 * step] ^ second_list[3 * step + 1]
+                                           ^ second_list[3 * step + 2];
+      second_list[FIRST_ROWS + 2 * step + 1] = ((second_list[3 * step] & second_list[3 * step + 1])
+                                                | (second_list[3 * step] & second_list[3 * step + 2])
+                                                | (second_list[3 * step + 1] & second_list[3 * step + 2])) << 1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      if (load)
+      if (fetch_valid)
         input_sum <= dot_sum;
       if (input_valid) begin
-        for (int group = 0; group < GROUPS; group++)
-          group_sum[group] <= add4(input_sum[4 * group], input_sum[4 * group + 1],
-                                   input_sum[4 * group + 2], input_sum[4 * group + 3]);
+        for (int row = 0; row < FIRST_ROWS; row++)
+          first_rows[row] <= first_list[FIRST_LIST - FIRST_ROWS + row];
       end
-      if (group_valid)
-        sum <= add4(group_sum[0], group_sum[1], group_sum[2], group_sum[3]);
+      if (first_valid) begin
+        second_rows[0] <= second_list[SECOND_LIST - 2];
+        second_rows[1] <= second_list[SECOND_LIST - 1];
+      end
+      if (second_valid)
+        sum <= second_rows[0] + second_rows[1];
     end
   end
 

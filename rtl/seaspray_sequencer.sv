@@ -16,9 +16,9 @@ module seaspray_sequencer
   output logic                             stall,
 
   // banks and weight memory
-  output logic [BANK_ADDRESS_WIDTH-1:0]    bank_addr,
-  output logic                             bank_ce,
-  output logic                             bank_we,
+  output logic [BANK_ADDRESS_WIDTH-1:0]    bank_addr_next,
+  output logic                             bank_ce_next,
+  output logic                             bank_we_next,
   output logic [WEIGHT_ADDRESS_WIDTH-1:0]  weight_raddr,
   output logic                             weight_ren,
   input  logic [WEIGHT_WORD_WIDTH-1:0]     weight_rdata,
@@ -86,6 +86,8 @@ module seaspray_sequencer
   localparam logic [1:0] STEP_BETA = 2'd2;
 
   localparam int BARRIER_LIMIT = 34;
+  // A new step size reaches the tiles through the step register here and the band register beside each tile.
+  localparam int STEP_STAGES = 2;
   localparam int GROUPS = GRID / LANES;
   localparam int FILL_SLOTS = 2 + 6 * (LANES + 2) + FILL_GAP;
   localparam int ROWS = LAYERS * BAND_ROWS * GRID;
@@ -102,11 +104,18 @@ module seaspray_sequencer
   localparam int STEP_TAP = WB_READ_TAP + 2 * (LANES - 1) + DOT_DELAY;
 
   // stall register
+  // bank_stall is a copy for the bank stage below, which needs it at once, while stall
+  // itself fans out across the die.
+  logic bank_stall;
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       stall <= 1'b0;
-    else
+      bank_stall <= 1'b0;
+    end else begin
       stall <= bridge_stall_req | slope_stall_req | est_stall_req;
+      bank_stall <= bridge_stall_req | slope_stall_req | est_stall_req;
+    end
   end
 
   // state
@@ -613,9 +622,6 @@ module seaspray_sequencer
         we_1 <= 1'b0;
         capture_1 <= 1'b0;
         row_last_1 <= 1'b0;
-        bank_addr <= '0;
-        bank_ce <= 1'b0;
-        bank_we <= 1'b0;
         est_capture <= 1'b0;
         est_row_last <= 1'b0;
       end else begin
@@ -639,13 +645,39 @@ module seaspray_sequencer
         we_1 <= we_0;
         capture_1 <= capture_0;
         row_last_1 <= row_last_0;
-        bank_addr <= addr_1;
-        bank_ce <= ce_1;
-        bank_we <= we_1;
         est_capture <= capture_1;
         est_row_last <= row_last_1;
       end
     end
+  end
+
+  // bank stage
+  // Every bank wrapper keeps a copy of this stage beside its macro, loaded from
+  // bank_*_next, so the hub sends the value that the stage takes at the next edge.
+  logic [BANK_ADDRESS_WIDTH-1:0] bank_addr;
+  logic                          bank_ce;
+  logic                          bank_we;
+
+  always_comb begin
+    if (bank_stall) begin
+      bank_addr_next = bank_addr;
+      bank_ce_next = bank_ce;
+      bank_we_next = bank_we;
+    end else if (!rst_n) begin
+      bank_addr_next = '0;
+      bank_ce_next = 1'b0;
+      bank_we_next = 1'b0;
+    end else begin
+      bank_addr_next = addr_1;
+      bank_ce_next = ce_1;
+      bank_we_next = we_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_addr <= bank_addr_next;
+    bank_ce <= bank_ce_next;
+    bank_we <= bank_we_next;
   end
 
   // reader, step and frame pulses
@@ -707,8 +739,8 @@ module seaspray_sequencer
         end
         if (step_now)
           barrier_count <= '0;
-        if (phase == PHASE_STEP && step_done && barrier_count + 32'd1 > barrier_longest)
-          barrier_longest <= barrier_count + 32'd1;
+        if (phase == PHASE_STEP && step_done && barrier_count + 32'(STEP_STAGES) > barrier_longest)
+          barrier_longest <= barrier_count + 32'(STEP_STAGES);
         if (finish_now) begin
           frame_cycles <= frame_measured;
           iteration_cycles <= iteration_longest;
@@ -720,7 +752,8 @@ module seaspray_sequencer
 
 `ifndef SYNTHESIS
   // A barrier runs from step_go to the cycle the new step size is at the tiles' inputs.
-  assert property (@(posedge clk) disable iff (!rst_n) (phase == PHASE_STEP) |-> (barrier_count < 32'(BARRIER_LIMIT)))
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (phase == PHASE_STEP) |-> (barrier_count + 32'(STEP_STAGES) <= 32'(BARRIER_LIMIT)))
     else $error("barrier longer than %0d cycles", BARRIER_LIMIT);
 `endif
 

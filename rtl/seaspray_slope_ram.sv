@@ -1,4 +1,4 @@
-// Slope buffer macro wrapper: reader and ingress ports, stall hold register
+// Slope buffer macro wrapper: reader and ingress ports, stall hold register, the reader's data stage
 module seaspray_slope_ram (
   input  logic         clk,
   input  logic         rst_n,
@@ -6,6 +6,7 @@ module seaspray_slope_ram (
 
   input  logic         reader_ce,
   input  logic [7:0]   reader_addr,
+  input  logic         reader_take,
   output logic [255:0] reader_rdata,
 
   input  logic         ingress_we,
@@ -49,11 +50,20 @@ module seaspray_slope_ram (
     end
   end
 
+  // It follows the read data on every edge where it is empty, so on the first edge of a stall
+  // it takes the data of the access before, and keeps it while full. That leaves stall out of
+  // its 256 enables.
   always_ff @(posedge clk) begin
-    if (stall && !hold_full)
+    if (!hold_full)
       hold_data <= macro_rdata;
   end
 
-  assign reader_rdata = hold_full ? hold_data : macro_rdata;
+  // Data stage of the slope reader
+  // The reader's data register sits here beside the macro, so the hold selection stays local
+  // and the way to the reader's shift logic starts at a register.
+  always_ff @(posedge clk) begin
+    if (reader_take)
+      reader_rdata <= hold_full ? hold_data : macro_rdata;
+  end
 
 endmodule

@@ -1,13 +1,18 @@
 // Slope reader: one right-hand side pass reads a sensor's slopes from the running half and drives the rhs_ bus.
 // A pass walks rows 0..25, axis 0 then 1, blocks 0..2, one beat a cycle. Each beat reads the two words
 // holding its 13 slopes (one from each macro of the half) and rotates them into grid columns. The reader asks
-// for a stall one cycle before it would read a word that the ingress has not written yet. Frozen by stall.
+// for a stall one cycle before it would read a word that the ingress has not written yet. Its data stage
+// sits in the slope wrappers, and a beat register by the slope macros feeds the rhs_ register at the hub.
+// Frozen by stall.
 module seaspray_slope_reader
   import seaspray_pkg::*;
 (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         stall,
+  input  logic         bridge_stall_req,
+  input  logic         est_stall_req,
+  output logic         slope_stall,
 
   input  logic         reader_start,
   input  logic [2:0]   reader_sensor,
@@ -23,6 +28,7 @@ module seaspray_slope_reader
   output logic [3:0]   read_ce,
   output logic [7:0]   read_addr_even,
   output logic [7:0]   read_addr_odd,
+  output logic [3:0]   read_take,
   input  logic [3:0][255:0] read_data,
 
   output logic         rhs_valid,
@@ -35,6 +41,17 @@ module seaspray_slope_reader
   localparam int AXIS_SLOPES = SLOPE_MAP * SLOPE_MAP;
   localparam int SENSOR_SLOPES = 2 * AXIS_SLOPES;
   localparam logic signed [7:0] LAST_COLUMN = 8'(SLOPE_MAP - 1);
+
+  // Copy of the stall register
+  // The reader, its data stage in the slope wrappers and the ingress sit by the slope macros, far from
+  // the hub, so they take a copy of the sequencer's stall register made here from the same requests.
+  // Only the bus stage at the hub uses stall itself.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      slope_stall <= 1'b0;
+    else
+      slope_stall <= bridge_stall_req | slope_stall_req | est_stall_req;
+  end
 
   // Beat counter
   logic               active;
@@ -53,7 +70,7 @@ module seaspray_slope_reader
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
-    end else if (!stall) begin
+    end else if (!slope_stall) begin
       if (!active)
         active <= reader_start;
       else if (last_beat)
@@ -62,7 +79,7 @@ module seaspray_slope_reader
   end
 
   always_ff @(posedge clk) begin
-    if (!stall) begin
+    if (!slope_stall) begin
       if (!active) begin
         row <= '0;
         axis <= 1'b0;
@@ -133,13 +150,13 @@ module seaspray_slope_reader
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       address_valid <= 1'b0;
-    end else if (!stall) begin
+    end else if (!slope_stall) begin
       address_valid <= active;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!stall && active) begin
+    if (!slope_stall && active) begin
       address_last <= last_beat;
       address_any <= beat_any;
       address_first_word <= first_word;
@@ -171,7 +188,7 @@ module seaspray_slope_reader
     if (!rst_n) begin
       access_valid <= 1'b0;
       read_ce <= '0;
-    end else if (!stall) begin
+    end else if (!slope_stall) begin
       access_valid <= address_valid;
       read_ce[0] <= address_valid & address_any & ~run_half;
       read_ce[1] <= address_valid & address_any & ~run_half;
@@ -182,7 +199,7 @@ module seaspray_slope_reader
 
   // Words n and n + 1 sit in opposite macros, the even one at (n + 1) / 2 and the odd one at n / 2.
   always_ff @(posedge clk) begin
-    if (!stall && address_valid) begin
+    if (!slope_stall && address_valid) begin
       access_last <= address_last;
       access_any <= address_any;
       access_half <= run_half;
@@ -206,13 +223,14 @@ module seaspray_slope_reader
 
   assign address_waits = address_valid & address_any & (address_last_word >= run_words);
   assign access_waits = access_valid & access_any & (access_last_word >= run_words);
-  assign slope_stall_req = ~run_complete & (stall ? access_waits : address_waits);
+  assign slope_stall_req = ~run_complete & (slope_stall ? access_waits : address_waits);
 
   // Return stage: the macros return the words during this cycle
   logic         return_valid;
   logic         return_last;
   logic         return_any;
   logic         return_half;
+  logic [3:0]   return_ce;
   logic [8:0]   return_first_word;
   logic [4:0]   return_rotate;
   logic [12:0]  return_mask;
@@ -224,16 +242,17 @@ module seaspray_slope_reader
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return_valid <= 1'b0;
-    end else if (!stall) begin
+    end else if (!slope_stall) begin
       return_valid <= access_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!stall && access_valid) begin
+    if (!slope_stall && access_valid) begin
       return_last <= access_last;
       return_any <= access_any;
       return_half <= access_half;
+      return_ce <= read_ce;
       return_first_word <= access_first_word;
       return_rotate <= access_rotate;
       return_mask <= access_mask;
@@ -248,6 +267,7 @@ module seaspray_slope_reader
   // after the read, which is safe because run_words only grows and is final once run_complete is set.
   logic         data_valid;
   logic         data_last;
+  logic         data_half;
   logic [4:0]   data_rotate;
   logic [12:0]  data_mask;
   logic         data_axis;
@@ -265,26 +285,29 @@ module seaspray_slope_reader
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_valid <= 1'b0;
-    end else if (!stall) begin
+    end else if (!slope_stall) begin
       data_valid <= return_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!stall && return_valid) begin
+    if (!slope_stall && return_valid) begin
       data_last <= return_last;
+      data_half <= return_half;
       data_rotate <= return_rotate;
       data_axis <= return_axis;
       data_block <= return_block;
       data_row <= return_row;
       for (int j = 0; j < RHS_SLOPES; j++)
         data_mask[j] <= return_any & return_mask[j] & (return_high[j] ? next_written : first_written);
-      if (return_any)
-        data_words <= {read_data[{return_half, 1'b1}], read_data[{return_half, 1'b0}]};
     end
   end
 
-  // Output stage: rotate slope (first + j) mod 32 into place j
+  // The words of the beat are taken into the data registers of the two wrappers that were read.
+  assign read_take = (!slope_stall && return_valid) ? return_ce : '0;
+  assign data_words = {read_data[{data_half, 1'b1}], read_data[{data_half, 1'b0}]};
+
+  // Beat stage: rotate slope (first + j) mod 32 into place j
   logic [511:0] rotated [6];
 
   assign rotated[0] = data_words;
@@ -296,24 +319,50 @@ module seaspray_slope_reader
                                                  : rotated[stage];
   end
 
+  logic         beat_valid;
+  logic         beat_last;
+  logic         beat_axis;
+  logic [6:0]   beat_row;
+  logic [1:0]   beat_block;
+  logic [207:0] beat_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else if (!slope_stall) begin
+      beat_valid <= data_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!slope_stall && data_valid) begin
+      beat_last <= data_last;
+      beat_axis <= data_axis;
+      beat_row <= data_row;
+      beat_block <= data_block;
+      for (int j = 0; j < RHS_SLOPES; j++)
+        beat_data[SLOPE_WIDTH * j +: SLOPE_WIDTH] <= data_mask[j] ? rotated[5][SLOPE_WIDTH * j +: SLOPE_WIDTH]
+                                                                : '0;
+    end
+  end
+
+  // Bus stage at the hub
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rhs_valid <= 1'b0;
       reader_done <= 1'b0;
     end else if (!stall) begin
-      rhs_valid <= data_valid;
-      reader_done <= data_valid & data_last;
+      rhs_valid <= beat_valid;
+      reader_done <= beat_valid & beat_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!stall && data_valid) begin
-      rhs_axis <= data_axis;
-      rhs_row <= data_row;
-      rhs_block <= data_block;
-      for (int j = 0; j < RHS_SLOPES; j++)
-        rhs_data[SLOPE_WIDTH * j +: SLOPE_WIDTH] <= data_mask[j] ? rotated[5][SLOPE_WIDTH * j +: SLOPE_WIDTH]
-                                                               : '0;
+    if (!stall && beat_valid) begin
+      rhs_axis <= beat_axis;
+      rhs_row <= beat_row;
+      rhs_block <= beat_block;
+      rhs_data <= beat_data;
     end
   end
 

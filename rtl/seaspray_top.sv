@@ -56,19 +56,21 @@ module seaspray_top
 
   // stall and bank port
   logic                          stall;
+  logic                          slope_stall;
   logic                          bridge_stall_req;
   logic                          slope_stall_req;
   logic                          est_stall_req;
-  logic [BANK_ADDRESS_WIDTH-1:0] bank_addr;
-  logic                          bank_ce;
-  logic                          bank_we;
+  logic [BANK_ADDRESS_WIDTH-1:0] bank_addr_next;
+  logic                          bank_ce_next;
+  logic                          bank_we_next;
   logic [BANK_WIDTH-1:0]         bank_rd_data [TILES];
   logic [BANK_WIDTH-1:0]         bank_wr_data [TILES];
-  logic [TILES-1:0][BANK_WIDTH-1:0] bank_raw_data;
+  logic [TILES-1:0][31:0]        bank_bridge_rdata;
   logic [BANK_ADDRESS_WIDTH-1:0] bridge_addr;
   logic [TILES-1:0]              bridge_ce;
   logic                          bridge_we;
-  logic [BANK_WIDTH-1:0]         bridge_wdata;
+  logic [1:0]                    bridge_word;
+  logic [31:0]                   bridge_wdata;
 
   // weight memory
   logic [WEIGHT_ADDRESS_WIDTH-1:0] weight_raddr;
@@ -97,6 +99,10 @@ module seaspray_top
   logic [STEP_WIDTH-1:0]         tile_alpha;
   logic [STEP_WIDTH-1:0]         tile_beta;
   logic [TILES-1:0][DOT_WIDTH-1:0] dot_sum;
+  logic [TILES-1:0][DOT_WIDTH-1:0] band_dot;
+  logic [TILES-1:0][STEP_WIDTH-1:0] band_alpha;
+  logic [TILES-1:0][STEP_WIDTH-1:0] band_beta;
+  logic [TILES-1:0][VECTOR_WIDTH-1:0] band_x;
 
   // halo
   logic [VECTOR_WIDTH-1:0]       halo_out [TILES];
@@ -116,6 +122,7 @@ module seaspray_top
   logic [8:0]                    run_words;
   logic                          run_complete;
   logic [3:0]                    slope_read_ce;
+  logic [3:0]                    slope_read_take;
   logic [7:0]                    slope_read_addr_even;
   logic [7:0]                    slope_read_addr_odd;
   logic [3:0][SLOPE_WORD_WIDTH-1:0] slope_read_data;
@@ -184,9 +191,9 @@ module seaspray_top
     .slope_stall_req    (slope_stall_req),
     .est_stall_req      (est_stall_req),
     .stall              (stall),
-    .bank_addr          (bank_addr),
-    .bank_ce            (bank_ce),
-    .bank_we            (bank_we),
+    .bank_addr_next     (bank_addr_next),
+    .bank_ce_next       (bank_ce_next),
+    .bank_we_next       (bank_we_next),
     .weight_raddr       (weight_raddr),
     .weight_ren         (weight_ren),
     .weight_rdata       (weight_rdata),
@@ -258,7 +265,7 @@ module seaspray_top
     .stall             (stall),
     .step_go           (step_go),
     .step_op           (step_op),
-    .dot_sum           (dot_sum),
+    .dot_sum           (band_dot),
     .step_done         (step_done),
     .step_alpha        (step_alpha),
     .step_beta         (step_beta),
@@ -345,15 +352,16 @@ module seaspray_top
     .bridge_addr      (bridge_addr),
     .bridge_ce        (bridge_ce),
     .bridge_we        (bridge_we),
+    .bridge_word      (bridge_word),
     .bridge_wdata     (bridge_wdata),
-    .raw_rdata        (bank_raw_data)
+    .bank_rdata       (bank_bridge_rdata)
   );
 
   // slope path
   seaspray_slope_ingress u_ingress (
     .clk                 (clk),
     .rst_n               (rst_hub_n),
-    .stall               (stall),
+    .stall               (slope_stall),
     .slope_valid         (slope_valid),
     .slope_ready         (slope_ready),
     .slope_data          (slope_data),
@@ -373,35 +381,40 @@ module seaspray_top
   );
 
   seaspray_slope_reader u_reader (
-    .clk             (clk),
-    .rst_n           (rst_hub_n),
-    .stall           (stall),
-    .reader_start    (reader_start),
-    .reader_sensor   (reader_sensor),
-    .reader_oy       (reader_oy),
-    .reader_ox       (reader_ox),
-    .reader_done     (reader_done),
-    .slope_stall_req (slope_stall_req),
-    .run_half        (run_half),
-    .run_words       (run_words),
-    .run_complete    (run_complete),
-    .read_ce         (slope_read_ce),
-    .read_addr_even  (slope_read_addr_even),
-    .read_addr_odd   (slope_read_addr_odd),
-    .read_data       (slope_read_data),
-    .rhs_valid       (rhs_valid),
-    .rhs_axis        (rhs_axis),
-    .rhs_row         (rhs_row),
-    .rhs_block       (rhs_block),
-    .rhs_data        (rhs_data)
+    .clk              (clk),
+    .rst_n            (rst_hub_n),
+    .stall            (stall),
+    .bridge_stall_req (bridge_stall_req),
+    .est_stall_req    (est_stall_req),
+    .slope_stall      (slope_stall),
+    .reader_start     (reader_start),
+    .reader_sensor    (reader_sensor),
+    .reader_oy        (reader_oy),
+    .reader_ox        (reader_ox),
+    .reader_done      (reader_done),
+    .slope_stall_req  (slope_stall_req),
+    .run_half         (run_half),
+    .run_words        (run_words),
+    .run_complete     (run_complete),
+    .read_ce          (slope_read_ce),
+    .read_addr_even   (slope_read_addr_even),
+    .read_addr_odd    (slope_read_addr_odd),
+    .read_take        (slope_read_take),
+    .read_data        (slope_read_data),
+    .rhs_valid        (rhs_valid),
+    .rhs_axis         (rhs_axis),
+    .rhs_row          (rhs_row),
+    .rhs_block        (rhs_block),
+    .rhs_data         (rhs_data)
   );
 
   seaspray_slope_ram u_slope_0 (
     .clk           (clk),
     .rst_n         (rst_hub_n),
-    .stall         (stall),
+    .stall         (slope_stall),
     .reader_ce     (slope_read_ce[0]),
     .reader_addr   (slope_read_addr_even),
+    .reader_take   (slope_read_take[0]),
     .reader_rdata  (slope_read_data[0]),
     .ingress_we    (slope_write_valid[0]),
     .ingress_addr  (slope_write_addr),
@@ -412,9 +425,10 @@ module seaspray_top
   seaspray_slope_ram u_slope_1 (
     .clk           (clk),
     .rst_n         (rst_hub_n),
-    .stall         (stall),
+    .stall         (slope_stall),
     .reader_ce     (slope_read_ce[1]),
     .reader_addr   (slope_read_addr_odd),
+    .reader_take   (slope_read_take[1]),
     .reader_rdata  (slope_read_data[1]),
     .ingress_we    (slope_write_valid[1]),
     .ingress_addr  (slope_write_addr),
@@ -425,9 +439,10 @@ module seaspray_top
   seaspray_slope_ram u_slope_2 (
     .clk           (clk),
     .rst_n         (rst_hub_n),
-    .stall         (stall),
+    .stall         (slope_stall),
     .reader_ce     (slope_read_ce[2]),
     .reader_addr   (slope_read_addr_even),
+    .reader_take   (slope_read_take[2]),
     .reader_rdata  (slope_read_data[2]),
     .ingress_we    (slope_write_valid[2]),
     .ingress_addr  (slope_write_addr),
@@ -438,9 +453,10 @@ module seaspray_top
   seaspray_slope_ram u_slope_3 (
     .clk           (clk),
     .rst_n         (rst_hub_n),
-    .stall         (stall),
+    .stall         (slope_stall),
     .reader_ce     (slope_read_ce[3]),
     .reader_addr   (slope_read_addr_odd),
+    .reader_take   (slope_read_take[3]),
     .reader_rdata  (slope_read_data[3]),
     .ingress_we    (slope_write_valid[3]),
     .ingress_addr  (slope_write_addr),
@@ -468,267 +484,300 @@ module seaspray_top
   // Band k's neighbours are bands k-1 (north) and k+1 (south); the grid's edges read zero.
   always_comb begin
     for (int band = 0; band < TILES; band++) begin
-      est_x[band] = bank_wr_data[band][VECTOR_WIDTH-1:0];
       halo_north[band] = (band == 0) ? '0 : halo_out[band - 1];
       halo_south[band] = (band == TILES - 1) ? '0 : halo_out[band + 1];
     end
   end
+
+  // Band registers
+  // Each band has its own copy of the step sizes on their way out to its tile, of its partial
+  // dot product on its way back to the hub, and two of its x field on the way to the estimate
+  // output at the east edge, which is the longest way and starts late in the tile's cycle. So
+  // these ways across the die take cycles of their own. The copies sit in no unit, which leaves
+  // the placer free to put each between its two ends. They load every cycle and have no reset:
+  // the step sizes are reset at the hub, and the sums and rows are taken only when valid.
+  always_ff @(posedge clk) begin
+    for (int band = 0; band < TILES; band++) begin
+      band_alpha[band] <= tile_alpha;
+      band_beta[band] <= tile_beta;
+      band_dot[band] <= dot_sum[band];
+      band_x[band] <= bank_wr_data[band][VECTOR_WIDTH-1:0];
+      est_x[band] <= band_x[band];
+    end
+  end
+
 
   // banks
   seaspray_bank_ram u_bank_00 (
     .clk          (clk),
     .stall        (stall),
     .write_block  (write_block),
-    .seq_addr     (bank_addr),
-    .seq_ce       (bank_ce),
-    .seq_we       (bank_we),
+    .seq_addr     (bank_addr_next),
+    .seq_ce       (bank_ce_next),
+    .seq_we       (bank_we_next),
     .tile_wdata   (bank_wr_data[0]),
     .tile_rdata   (bank_rd_data[0]),
     .bridge_addr  (bridge_addr),
     .bridge_ce    (bridge_ce[0]),
     .bridge_we    (bridge_we),
+    .bridge_word  (bridge_word),
     .bridge_wdata (bridge_wdata),
-    .raw_rdata    (bank_raw_data[0])
+    .bridge_rdata (bank_bridge_rdata[0])
   );
 
   seaspray_bank_ram u_bank_01 (
     .clk          (clk),
     .stall        (stall),
     .write_block  (write_block),
-    .seq_addr     (bank_addr),
-    .seq_ce       (bank_ce),
-    .seq_we       (bank_we),
+    .seq_addr     (bank_addr_next),
+    .seq_ce       (bank_ce_next),
+    .seq_we       (bank_we_next),
     .tile_wdata   (bank_wr_data[1]),
     .tile_rdata   (bank_rd_data[1]),
     .bridge_addr  (bridge_addr),
     .bridge_ce    (bridge_ce[1]),
     .bridge_we    (bridge_we),
+    .bridge_word  (bridge_word),
     .bridge_wdata (bridge_wdata),
-    .raw_rdata    (bank_raw_data[1])
+    .bridge_rdata (bank_bridge_rdata[1])
   );
 
   seaspray_bank_ram u_bank_02 (
     .clk          (clk),
     .stall        (stall),
     .write_block  (write_block),
-    .seq_addr     (bank_addr),
-    .seq_ce       (bank_ce),
-    .seq_we       (bank_we),
+    .seq_addr     (bank_addr_next),
+    .seq_ce       (bank_ce_next),
+    .seq_we       (bank_we_next),
     .tile_wdata   (bank_wr_data[2]),
     .tile_rdata   (bank_rd_data[2]),
     .bridge_addr  (bridge_addr),
     .bridge_ce    (bridge_ce[2]),
     .bridge_we    (bridge_we),
+    .bridge_word  (bridge_word),
     .bridge_wdata (bridge_wdata),
-    .raw_rdata    (bank_raw_data[2])
+    .bridge_rdata (bank_bridge_rdata[2])
   );
 
   seaspray_bank_ram u_bank_03 (
     .clk          (clk),
     .stall        (stall),
     .write_block  (write_block),
-    .seq_addr     (bank_addr),
-    .seq_ce       (bank_ce),
-    .seq_we       (bank_we),
+    .seq_addr     (bank_addr_next),
+    .seq_ce       (bank_ce_next),
+    .seq_we       (bank_we_next),
     .tile_wdata   (bank_wr_data[3]),
     .tile_rdata   (bank_rd_data[3]),
     .bridge_addr  (bridge_addr),
     .bridge_ce    (bridge_ce[3]),
     .bridge_we    (bridge_we),
+    .bridge_word  (bridge_word),
     .bridge_wdata (bridge_wdata),
-    .raw_rdata    (bank_raw_data[3])
+    .bridge_rdata (bank_bridge_rdata[3])
   );
 
   seaspray_bank_ram u_bank_04 (
     .clk          (clk),
     .stall        (stall),
     .write_block  (write_block),
-    .seq_addr     (bank_addr),
-    .seq_ce       (bank_ce),
-    .seq_we       (bank_we),
+    .seq_addr     (bank_addr_next),
+    .seq_ce       (bank_ce_next),
+    .seq_we       (bank_we_next),
     .tile_wdata   (bank_wr_data[4]),
     .tile_rdata   (bank_rd_data[4]),
     .bridge_addr  (bridge_addr),
     .bridge_ce    (bridge_ce[4]),
     .bridge_we    (bridge_we),
+    .bridge_word  (bridge_word),
     .bridge_wdata (bridge_wdata),
-    .raw_rdata    (bank_raw_data[4])
+    .bridge_rdata (bank_bridge_rdata[4])
   );
 
   seaspray_bank_ram u_bank_05 (
     .clk          (clk),
     .stall        (stall),
     .write_block  (write_block),
-    .seq_addr     (bank_addr),
-    .seq_ce       (bank_ce),
-    .seq_we       (bank_we),
+    .seq_addr     (bank_addr_next),
+    .seq_ce       (bank_ce_next),
+    .seq_we       (bank_we_next),
     .tile_wdata   (bank_wr_data[5]),
     .tile_rdata   (bank_rd_data[5]),
     .bridge_addr  (bridge_addr),
     .bridge_ce    (bridge_ce[5]),
     .bridge_we    (bridge_we),
+    .bridge_word  (bridge_word),
     .bridge_wdata (bridge_wdata),
-    .raw_rdata    (bank_raw_data[5])
+    .bridge_rdata (bank_bridge_rdata[5])
   );
 
   seaspray_bank_ram u_bank_06 (
     .clk          (clk),
     .stall        (stall),
     .write_block  (write_block),
-    .seq_addr     (bank_addr),
-    .seq_ce       (bank_ce),
-    .seq_we       (bank_we),
+    .seq_addr     (bank_addr_next),
+    .seq_ce       (bank_ce_next),
+    .seq_we       (bank_we_next),
     .tile_wdata   (bank_wr_data[6]),
     .tile_rdata   (bank_rd_data[6]),
     .bridge_addr  (bridge_addr),
     .bridge_ce    (bridge_ce[6]),
     .bridge_we    (bridge_we),
+    .bridge_word  (bridge_word),
     .bridge_wdata (bridge_wdata),
-    .raw_rdata    (bank_raw_data[6])
+    .bridge_rdata (bank_bridge_rdata[6])
   );
 
   seaspray_bank_ram u_bank_07 (
     .clk          (clk),
     .stall        (stall),
     .write_block  (write_block),
-    .seq_addr     (bank_addr),
-    .seq_ce       (bank_ce),
-    .seq_we       (bank_we),
+    .seq_addr     (bank_addr_next),
+    .seq_ce       (bank_ce_next),
+    .seq_we       (bank_we_next),
     .tile_wdata   (bank_wr_data[7]),
     .tile_rdata   (bank_rd_data[7]),
     .bridge_addr  (bridge_addr),
     .bridge_ce    (bridge_ce[7]),
     .bridge_we    (bridge_we),
+    .bridge_word  (bridge_word),
     .bridge_wdata (bridge_wdata),
-    .raw_rdata    (bank_raw_data[7])
+    .bridge_rdata (bank_bridge_rdata[7])
   );
 
   seaspray_bank_ram u_bank_08 (
     .clk          (clk),
     .stall        (stall),
     .write_block  (write_block),
-    .seq_addr     (bank_addr),
-    .seq_ce       (bank_ce),
-    .seq_we       (bank_we),
+    .seq_addr     (bank_addr_next),
+    .seq_ce       (bank_ce_next),
+    .seq_we       (bank_we_next),
     .tile_wdata   (bank_wr_data[8]),
     .tile_rdata   (bank_rd_data[8]),
     .bridge_addr  (bridge_addr),
     .bridge_ce    (bridge_ce[8]),
     .bridge_we    (bridge_we),
+    .bridge_word  (bridge_word),
     .bridge_wdata (bridge_wdata),
-    .raw_rdata    (bank_raw_data[8])
+    .bridge_rdata (bank_bridge_rdata[8])
   );
 
   seaspray_bank_ram u_bank_09 (
     .clk          (clk),
     .stall        (stall),
     .write_block  (write_block),
-    .seq_addr     (bank_addr),
-    .seq_ce       (bank_ce),
-    .seq_we       (bank_we),
+    .seq_addr     (bank_addr_next),
+    .seq_ce       (bank_ce_next),
+    .seq_we       (bank_we_next),
     .tile_wdata   (bank_wr_data[9]),
     .tile_rdata   (bank_rd_data[9]),
     .bridge_addr  (bridge_addr),
     .bridge_ce    (bridge_ce[9]),
     .bridge_we    (bridge_we),
+    .bridge_word  (bridge_word),
     .bridge_wdata (bridge_wdata),
-    .raw_rdata    (bank_raw_data[9])
+    .bridge_rdata (bank_bridge_rdata[9])
   );
 
   seaspray_bank_ram u_bank_10 (
     .clk          (clk),
     .stall        (stall),
     .write_block  (write_block),
-    .seq_addr     (bank_addr),
-    .seq_ce       (bank_ce),
-    .seq_we       (bank_we),
+    .seq_addr     (bank_addr_next),
+    .seq_ce       (bank_ce_next),
+    .seq_we       (bank_we_next),
     .tile_wdata   (bank_wr_data[10]),
     .tile_rdata   (bank_rd_data[10]),
     .bridge_addr  (bridge_addr),
     .bridge_ce    (bridge_ce[10]),
     .bridge_we    (bridge_we),
+    .bridge_word  (bridge_word),
     .bridge_wdata (bridge_wdata),
-    .raw_rdata    (bank_raw_data[10])
+    .bridge_rdata (bank_bridge_rdata[10])
   );
 
   seaspray_bank_ram u_bank_11 (
     .clk          (clk),
     .stall        (stall),
     .write_block  (write_block),
-    .seq_addr     (bank_addr),
-    .seq_ce       (bank_ce),
-    .seq_we       (bank_we),
+    .seq_addr     (bank_addr_next),
+    .seq_ce       (bank_ce_next),
+    .seq_we       (bank_we_next),
     .tile_wdata   (bank_wr_data[11]),
     .tile_rdata   (bank_rd_data[11]),
     .bridge_addr  (bridge_addr),
     .bridge_ce    (bridge_ce[11]),
     .bridge_we    (bridge_we),
+    .bridge_word  (bridge_word),
     .bridge_wdata (bridge_wdata),
-    .raw_rdata    (bank_raw_data[11])
+    .bridge_rdata (bank_bridge_rdata[11])
   );
 
   seaspray_bank_ram u_bank_12 (
     .clk          (clk),
     .stall        (stall),
     .write_block  (write_block),
-    .seq_addr     (bank_addr),
-    .seq_ce       (bank_ce),
-    .seq_we       (bank_we),
+    .seq_addr     (bank_addr_next),
+    .seq_ce       (bank_ce_next),
+    .seq_we       (bank_we_next),
     .tile_wdata   (bank_wr_data[12]),
     .tile_rdata   (bank_rd_data[12]),
     .bridge_addr  (bridge_addr),
     .bridge_ce    (bridge_ce[12]),
     .bridge_we    (bridge_we),
+    .bridge_word  (bridge_word),
     .bridge_wdata (bridge_wdata),
-    .raw_rdata    (bank_raw_data[12])
+    .bridge_rdata (bank_bridge_rdata[12])
   );
 
   seaspray_bank_ram u_bank_13 (
     .clk          (clk),
     .stall        (stall),
     .write_block  (write_block),
-    .seq_addr     (bank_addr),
-    .seq_ce       (bank_ce),
-    .seq_we       (bank_we),
+    .seq_addr     (bank_addr_next),
+    .seq_ce       (bank_ce_next),
+    .seq_we       (bank_we_next),
     .tile_wdata   (bank_wr_data[13]),
     .tile_rdata   (bank_rd_data[13]),
     .bridge_addr  (bridge_addr),
     .bridge_ce    (bridge_ce[13]),
     .bridge_we    (bridge_we),
+    .bridge_word  (bridge_word),
     .bridge_wdata (bridge_wdata),
-    .raw_rdata    (bank_raw_data[13])
+    .bridge_rdata (bank_bridge_rdata[13])
   );
 
   seaspray_bank_ram u_bank_14 (
     .clk          (clk),
     .stall        (stall),
     .write_block  (write_block),
-    .seq_addr     (bank_addr),
-    .seq_ce       (bank_ce),
-    .seq_we       (bank_we),
+    .seq_addr     (bank_addr_next),
+    .seq_ce       (bank_ce_next),
+    .seq_we       (bank_we_next),
     .tile_wdata   (bank_wr_data[14]),
     .tile_rdata   (bank_rd_data[14]),
     .bridge_addr  (bridge_addr),
     .bridge_ce    (bridge_ce[14]),
     .bridge_we    (bridge_we),
+    .bridge_word  (bridge_word),
     .bridge_wdata (bridge_wdata),
-    .raw_rdata    (bank_raw_data[14])
+    .bridge_rdata (bank_bridge_rdata[14])
   );
 
   seaspray_bank_ram u_bank_15 (
     .clk          (clk),
     .stall        (stall),
     .write_block  (write_block),
-    .seq_addr     (bank_addr),
-    .seq_ce       (bank_ce),
-    .seq_we       (bank_we),
+    .seq_addr     (bank_addr_next),
+    .seq_ce       (bank_ce_next),
+    .seq_we       (bank_we_next),
     .tile_wdata   (bank_wr_data[15]),
     .tile_rdata   (bank_rd_data[15]),
     .bridge_addr  (bridge_addr),
     .bridge_ce    (bridge_ce[15]),
     .bridge_we    (bridge_we),
+    .bridge_word  (bridge_word),
     .bridge_wdata (bridge_wdata),
-    .raw_rdata    (bank_raw_data[15])
+    .bridge_rdata (bank_bridge_rdata[15])
   );
 
   // tiles
@@ -743,8 +792,8 @@ module seaspray_top
     .tap_weight   (tap_weight),
     .tap_source   (tap_source),
     .tap_control  (tap_control),
-    .step_alpha   (tile_alpha),
-    .step_beta    (tile_beta),
+    .step_alpha   (band_alpha[0]),
+    .step_beta    (band_beta[0]),
     .bank_rd_data (bank_rd_data[0]),
     .bank_wr_data (bank_wr_data[0]),
     .halo_out_data (halo_out[0]),
@@ -770,8 +819,8 @@ module seaspray_top
     .tap_weight   (tap_weight),
     .tap_source   (tap_source),
     .tap_control  (tap_control),
-    .step_alpha   (tile_alpha),
-    .step_beta    (tile_beta),
+    .step_alpha   (band_alpha[1]),
+    .step_beta    (band_beta[1]),
     .bank_rd_data (bank_rd_data[1]),
     .bank_wr_data (bank_wr_data[1]),
     .halo_out_data (halo_out[1]),
@@ -797,8 +846,8 @@ module seaspray_top
     .tap_weight   (tap_weight),
     .tap_source   (tap_source),
     .tap_control  (tap_control),
-    .step_alpha   (tile_alpha),
-    .step_beta    (tile_beta),
+    .step_alpha   (band_alpha[2]),
+    .step_beta    (band_beta[2]),
     .bank_rd_data (bank_rd_data[2]),
     .bank_wr_data (bank_wr_data[2]),
     .halo_out_data (halo_out[2]),
@@ -824,8 +873,8 @@ module seaspray_top
     .tap_weight   (tap_weight),
     .tap_source   (tap_source),
     .tap_control  (tap_control),
-    .step_alpha   (tile_alpha),
-    .step_beta    (tile_beta),
+    .step_alpha   (band_alpha[3]),
+    .step_beta    (band_beta[3]),
     .bank_rd_data (bank_rd_data[3]),
     .bank_wr_data (bank_wr_data[3]),
     .halo_out_data (halo_out[3]),
@@ -851,8 +900,8 @@ module seaspray_top
     .tap_weight   (tap_weight),
     .tap_source   (tap_source),
     .tap_control  (tap_control),
-    .step_alpha   (tile_alpha),
-    .step_beta    (tile_beta),
+    .step_alpha   (band_alpha[4]),
+    .step_beta    (band_beta[4]),
     .bank_rd_data (bank_rd_data[4]),
     .bank_wr_data (bank_wr_data[4]),
     .halo_out_data (halo_out[4]),
@@ -878,8 +927,8 @@ module seaspray_top
     .tap_weight   (tap_weight),
     .tap_source   (tap_source),
     .tap_control  (tap_control),
-    .step_alpha   (tile_alpha),
-    .step_beta    (tile_beta),
+    .step_alpha   (band_alpha[5]),
+    .step_beta    (band_beta[5]),
     .bank_rd_data (bank_rd_data[5]),
     .bank_wr_data (bank_wr_data[5]),
     .halo_out_data (halo_out[5]),
@@ -905,8 +954,8 @@ module seaspray_top
     .tap_weight   (tap_weight),
     .tap_source   (tap_source),
     .tap_control  (tap_control),
-    .step_alpha   (tile_alpha),
-    .step_beta    (tile_beta),
+    .step_alpha   (band_alpha[6]),
+    .step_beta    (band_beta[6]),
     .bank_rd_data (bank_rd_data[6]),
     .bank_wr_data (bank_wr_data[6]),
     .halo_out_data (halo_out[6]),
@@ -932,8 +981,8 @@ module seaspray_top
     .tap_weight   (tap_weight),
     .tap_source   (tap_source),
     .tap_control  (tap_control),
-    .step_alpha   (tile_alpha),
-    .step_beta    (tile_beta),
+    .step_alpha   (band_alpha[7]),
+    .step_beta    (band_beta[7]),
     .bank_rd_data (bank_rd_data[7]),
     .bank_wr_data (bank_wr_data[7]),
     .halo_out_data (halo_out[7]),
@@ -959,8 +1008,8 @@ module seaspray_top
     .tap_weight   (tap_weight),
     .tap_source   (tap_source),
     .tap_control  (tap_control),
-    .step_alpha   (tile_alpha),
-    .step_beta    (tile_beta),
+    .step_alpha   (band_alpha[8]),
+    .step_beta    (band_beta[8]),
     .bank_rd_data (bank_rd_data[8]),
     .bank_wr_data (bank_wr_data[8]),
     .halo_out_data (halo_out[8]),
@@ -986,8 +1035,8 @@ module seaspray_top
     .tap_weight   (tap_weight),
     .tap_source   (tap_source),
     .tap_control  (tap_control),
-    .step_alpha   (tile_alpha),
-    .step_beta    (tile_beta),
+    .step_alpha   (band_alpha[9]),
+    .step_beta    (band_beta[9]),
     .bank_rd_data (bank_rd_data[9]),
     .bank_wr_data (bank_wr_data[9]),
     .halo_out_data (halo_out[9]),
@@ -1013,8 +1062,8 @@ module seaspray_top
     .tap_weight   (tap_weight),
     .tap_source   (tap_source),
     .tap_control  (tap_control),
-    .step_alpha   (tile_alpha),
-    .step_beta    (tile_beta),
+    .step_alpha   (band_alpha[10]),
+    .step_beta    (band_beta[10]),
     .bank_rd_data (bank_rd_data[10]),
     .bank_wr_data (bank_wr_data[10]),
     .halo_out_data (halo_out[10]),
@@ -1040,8 +1089,8 @@ module seaspray_top
     .tap_weight   (tap_weight),
     .tap_source   (tap_source),
     .tap_control  (tap_control),
-    .step_alpha   (tile_alpha),
-    .step_beta    (tile_beta),
+    .step_alpha   (band_alpha[11]),
+    .step_beta    (band_beta[11]),
     .bank_rd_data (bank_rd_data[11]),
     .bank_wr_data (bank_wr_data[11]),
     .halo_out_data (halo_out[11]),
@@ -1067,8 +1116,8 @@ module seaspray_top
     .tap_weight   (tap_weight),
     .tap_source   (tap_source),
     .tap_control  (tap_control),
-    .step_alpha   (tile_alpha),
-    .step_beta    (tile_beta),
+    .step_alpha   (band_alpha[12]),
+    .step_beta    (band_beta[12]),
     .bank_rd_data (bank_rd_data[12]),
     .bank_wr_data (bank_wr_data[12]),
     .halo_out_data (halo_out[12]),
@@ -1094,8 +1143,8 @@ module seaspray_top
     .tap_weight   (tap_weight),
     .tap_source   (tap_source),
     .tap_control  (tap_control),
-    .step_alpha   (tile_alpha),
-    .step_beta    (tile_beta),
+    .step_alpha   (band_alpha[13]),
+    .step_beta    (band_beta[13]),
     .bank_rd_data (bank_rd_data[13]),
     .bank_wr_data (bank_wr_data[13]),
     .halo_out_data (halo_out[13]),
@@ -1121,8 +1170,8 @@ module seaspray_top
     .tap_weight   (tap_weight),
     .tap_source   (tap_source),
     .tap_control  (tap_control),
-    .step_alpha   (tile_alpha),
-    .step_beta    (tile_beta),
+    .step_alpha   (band_alpha[14]),
+    .step_beta    (band_beta[14]),
     .bank_rd_data (bank_rd_data[14]),
     .bank_wr_data (bank_wr_data[14]),
     .halo_out_data (halo_out[14]),
@@ -1148,8 +1197,8 @@ module seaspray_top
     .tap_weight   (tap_weight),
     .tap_source   (tap_source),
     .tap_control  (tap_control),
-    .step_alpha   (tile_alpha),
-    .step_beta    (tile_beta),
+    .step_alpha   (band_alpha[15]),
+    .step_beta    (band_beta[15]),
     .bank_rd_data (bank_rd_data[15]),
     .bank_wr_data (bank_wr_data[15]),
     .halo_out_data (halo_out[15]),
@@ -1163,5 +1212,21 @@ module seaspray_top
     .rhs_band     (4'd15),
     .dot_sum      (dot_sum[15])
   );
+
+`ifndef SYNTHESIS
+  // The reduction takes the partial sums through the band registers, a cycle after step_go,
+  // so the tiles must hold them from step_go until the reduction has moved on.
+  logic sums_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_hub_n)
+      sums_pending <= 1'b0;
+    else if (!stall)
+      sums_pending <= step_go;
+  end
+
+  partial_sums_held: assert property (@(posedge clk) disable iff (!rst_hub_n) sums_pending |-> $stable(dot_sum))
+    else $error("partial dot products changed before the reduction took them");
+`endif
 
 endmodule
