@@ -1102,7 +1102,15 @@ module seaspray_tb;
     logic [31:0] status;
     logic [31:0] row_words [4];
     int response;
+    int read_waits_least;
+    int read_waits_most;
+    int write_waits_least;
+    int write_waits_most;
     reg_read(ID_ADDR, id);
+    read_waits_least = 4000;
+    read_waits_most = 0;
+    write_waits_least = 4000;
+    write_waits_most = 0;
 
     // software rows of every bank with the grant
     take_grant();
@@ -1118,6 +1126,8 @@ module seaspray_tb;
         check(response == OKAY && data === software_word(bank, word),
               $sformatf("bank %0d row %0d word %0d reads %h (%s)", bank, software_row(bank), word, data,
                         response_name(response)));
+        read_waits_least = ahb_waits < read_waits_least ? ahb_waits : read_waits_least;
+        read_waits_most = ahb_waits > read_waits_most ? ahb_waits : read_waits_most;
       end
 
     // one word merged into a row, the rest kept, in the order of the bus
@@ -1132,8 +1142,14 @@ module seaspray_tb;
           $sformatf("bank 9 row %0d reads %h %h %h %h after two merged writes", software_row(9), row_words[3],
                     row_words[2], row_words[1], row_words[0]));
     bank_write(9, software_row(9), 2, software_word(9, 2), response);
+    write_waits_least = ahb_waits;
+    write_waits_most = ahb_waits;
     bank_write(9, software_row(9), 0, software_word(9, 0), response);
+    write_waits_least = ahb_waits < write_waits_least ? ahb_waits : write_waits_least;
+    write_waits_most = ahb_waits > write_waits_most ? ahb_waits : write_waits_most;
     release_grant();
+    $display("bank access while idle: reads %0d to %0d wait states, writes %0d to %0d", read_waits_least,
+             read_waits_most, write_waits_least, write_waits_most);
 
     // writes without the grant change nothing
     expect_response(1'b1, bank_addr(4, software_row(4), 1), 32'hffff_ffff, ERROR, "bank write without the grant");
