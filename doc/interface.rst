@@ -114,6 +114,8 @@ AHB-Lite slave
 
 The slave decodes ``haddr[16:0]`` and ignores the higher bits. It supports word transfers only. Every transfer with ``hsize`` other than 2, with ``haddr[1:0]`` not zero, or to an address not listed below gets an ERROR response. ``hburst``, ``hprot`` and ``hmastlock`` are ignored. IDLE and BUSY transfers get a zero-wait OKAY. ERROR is the two-cycle response of the protocol. Register and weight memory transfers have no wait states. Bank transfers and writes to EVENTS cross to ``clk`` and hold ``hreadyout`` low until the ``clk`` side has answered.
 
+On the ``clk`` side the bank bridge answers five cycles after it takes a bank command. A read asks for the bank port, reads the row in one stalled cycle, has the bank wrapper register the word in the next cycle and brings it to the hub in the cycle after. A write reads the row and writes it back with the word merged in, in two stalled cycles, and answers at the same time as a read. The bridge does not wait for other stalls, so this holds during a frame as well. With the crossings, a bank access while no frame runs holds ``hreadyout`` low for 6 or 7 cycles of ``hclk`` for a read and 7 for a write, as measured by the testbench's traffic run.
+
 .. list-table::
    :header-rows: 1
 

@@ -196,7 +196,7 @@ Every cycle the sequencer reads one word of the weight memory, selects the weigh
 Right-hand side pass
 ~~~~~~~~~~~~~~~~~~~~
 
-The right-hand side runs layer by layer, with the sensor as the inner loop, one pass per layer and sensor (18 passes). In a pass the slope reader sends the sensor's 26 rows of each axis as three beats a row on the 208-bit slope bus (``rhs_``). Beat ``block`` of row a carries 13 slopes already shifted to the grid columns: slope j is s(a, 12 block + j - ox - 1), or zero outside the map. It is tagged with ``rhs_row = a + oy + 1``. Tile k takes the beats whose ``rhs_row - 2k`` is 0, 1 or 2, which are the three slope rows its two grid rows need, and adds them into 64 exact sums of S. At the end of the pass the lanes multiply each S by w(g, l), broadcast on the weight bus, and add it into the tile's 64 exact 40-bit sums, which persist over the six sensors of a layer. After the last sensor the tile reads each row, rounds b, and writes the row back.
+The right-hand side runs layer by layer, with the sensor as the inner loop, one pass per layer and sensor (18 passes). In a pass the slope reader sends the sensor's 26 rows of each axis as three beats a row on the 208-bit slope bus (``rhs_``). A beat is read and shifted into place by the slope macros, registered there, and registered again at the hub, from where the bus reaches the tiles. Beat ``block`` of row a carries 13 slopes already shifted to the grid columns: slope j is s(a, 12 block + j - ox - 1), or zero outside the map. It is tagged with ``rhs_row = a + oy + 1``. Tile k takes the beats whose ``rhs_row - 2k`` is 0, 1 or 2, which are the three slope rows its two grid rows need, and adds them into 64 exact sums of S. At the end of the pass the lanes multiply each S by w(g, l), broadcast on the weight bus, and add it into the tile's 64 exact 40-bit sums, which persist over the six sensors of a layer. After the last sensor the tile reads each row, rounds b, and writes the row back.
 
 Operator pass
 ~~~~~~~~~~~~~
@@ -208,7 +208,7 @@ While a group runs, the tile reads the points of the next columns from its bank,
 Update and output passes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The update pass after the first barrier reads every row once, computes r' and adds r'.r' into the partial sum. It writes nothing. The output pass reads every row, computes x_out, writes it back and sends it to the estimate staging register, one row every four cycles while the stream is ready.
+The update pass after the first barrier reads every row once, computes r' and adds r'.r' into the partial sum. It writes nothing. The output pass reads every row, computes x_out, writes it back and sends it to the estimate staging register, one row every four cycles while the stream is ready. The row reaches the staging register two cycles after the write, through two band registers for each tile.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -222,30 +222,30 @@ An iteration is measured from the start of one operator pass to the start of the
      - 3 lanes
      - 4 lanes
      - 5 lanes
-   * - right-hand side, 18 passes of about 180
-     - 3,240
-     - 3,200
-     - 3,180
+   * - right-hand side, 18 passes of about 181
+     - 3,258
+     - 3,218
+     - 3,198
    * - starting pass and its barrier
-     - 4,990
-     - 3,640
-     - 3,190
-   * - iterations 1 to 7: operator (+15), two barriers (20 each), update pass (202)
-     - 5,207 each
-     - 3,857 each
-     - 3,407 each
+     - 4,993
+     - 3,643
+     - 3,193
+   * - iterations 1 to 7: operator (+15), two barriers (23 each), update pass (202)
+     - 5,213 each
+     - 3,863 each
+     - 3,413 each
    * - iteration 8: operator and first barrier
-     - 4,985
-     - 3,635
-     - 3,185
+     - 4,988
+     - 3,638
+     - 3,188
    * - output, 768 beats
-     - 780
-     - 780
-     - 780
+     - 782
+     - 782
+     - 782
    * - frame
-     - 50,444
-     - 38,254
-     - 34,184
+     - 50,512
+     - 38,322
+     - 34,252
    * - limit: iteration, frame
      - 5,333, 53,333
      - 4,000, 40,000
@@ -256,14 +256,16 @@ Five lanes misses both limits with groups of one row, and would need groups that
 Barriers
 ~~~~~~~~
 
-Both reductions are barriers. From the last partial sum leaving a tile to the new step size arriving at every tile's input the specification allows 34 cycles. We plan 20: one to the hub, two for the adder tree, two for normalization and the overflow check, at most twelve in the radix-4 divider, one to register the step and two to reach the tiles. The sequencer measures it every frame (register BARRIER_CYCLES), and an assertion in the RTL fails above 34.
+Both reductions are barriers. From the last partial sum leaving a tile to the new step size arriving at every tile's input the specification allows 34 cycles. We plan 23: two to the hub (a band register for each tile, then the reduction's input register), three for the adder tree (two carry-save stages, from 16 rows to 6 and from 6 to 2, then the carry-propagate add), two for normalization and the overflow check, at most twelve in the radix-4 divider, one to register the step and three to reach the tiles, the last through a band register for each tile. The sequencer measures it every frame (register BARRIER_CYCLES), and an assertion in the RTL fails above 34.
+
+The reduction takes the partial sums from the band registers one cycle after ``step_go``, so the tiles must hold them until then. They do, because the sequencer issues ``step_go`` only after the last product of the pass, and a top-level assertion checks it.
 
 Stall
 -----
 
-A stall is raised when the bank bridge needs the bank port, when the slope reader would read a word that the ingress has not written, or when the estimate output has no room for another row. Each source gives one cycle of notice. The sequencer registers their OR once, at the hub, and that register (``stall``) drives every tile's clock gates and the sequencer's own in the next cycle, through wire and buffers only. While it is high no tile or sequencer register changes.
+A stall is raised when the bank bridge needs the bank port, when the slope reader would read a word that the ingress has not written, or when the estimate output has no room for another row. Each source gives one cycle of notice. The sequencer registers their OR once, at the hub, and that register (``stall``) drives every tile's clock gates and the sequencer's own in the next cycle, through wire and buffers only. While it is high no tile or sequencer register changes. The slope reader, some 450 um from the hub, makes its own copy of the register from the same requests (``slope_stall``) and uses it for itself, the slope wrappers and the ingress. Both are reset alike and equal in every cycle.
 
-On the first cycle of a stall each macro wrapper captures the read data of the access that the tile would have taken, and returns it until the stall ends. The macro port is free during the stall, which is when the bridge uses the banks and the ingress writes the slope macros. An access that the sequencer presents during a stall is carried out in the cycle after the stall ends, so no access is lost or repeated.
+On the first cycle of a stall each macro wrapper holds the read data of the access that the tile would have taken, and returns it until the stall ends. The macro port is free during the stall, which is when the bridge uses the banks and the ingress writes the slope macros. An access that the sequencer presents during a stall is carried out in the cycle after the stall ends, so no access is lost or repeated.
 
 Frames
 ------
@@ -280,7 +282,7 @@ A ``frame_start`` pulse starts the oldest frame that has begun to arrive (a fill
 Clocks and resets
 -----------------
 
-``clk`` (1.0 GHz) clocks everything but the AHB-Lite slave and the weight memory's write side, which run on ``hclk`` (250 MHz, asynchronous). Each reset is synchronized in its own domain by two registers and then distributed through pipeline registers, and every register has a synchronous reset. ``rst_n`` and ``hresetn`` must be held low for at least 16 cycles of their own clock.
+``clk`` (1.0 GHz) clocks everything but the AHB-Lite slave and the weight memory's write side, which run on ``hclk`` (250 MHz, asynchronous). Each reset is synchronized in its own domain by two registers and then distributed through pipeline registers, and every register that holds control state has a synchronous reset. Data registers, and the pipeline registers that copy a register with a reset every cycle, have none. ``rst_n`` and ``hresetn`` must be held low for at least 16 cycles of their own clock.
 
 Configuration reaches ``clk`` through request and acknowledge handshakes with the data held stable, and status returns the same way. Writes to the weight memory and to the banks need the write grant, which the ``clk`` side gives only while no frame runs. While the grant is held ``frame_start`` is held. Reads of the banks are allowed at any time, through the bridge and a stall. Each handshake recovers when either domain is reset alone. The Interface document gives the outcome of every access that meets a reset.
 
@@ -289,7 +291,7 @@ A reset of the compute domain must not corrupt the banks. The synchronized reset
 Scan and clock gating
 ---------------------
 
-Every register is a scan flip-flop (SDFHx1, whose QN output inverts the chain). Clock gates are ICGx1 behind the ``seaspray_clock_gate`` wrapper, with the test enable driven by ``scan_en`` or ``test_mode``. The tile has two chains and the top stitches them with its own registers into 16 chains: chains 0 to 14 on ``clk`` and chain 15 on ``hclk``. No chain mixes the clocks or ends on a synchronizer's first stage. In ``test_mode`` the reset synchronizers are bypassed so that the resets are controlled from their ports.
+Every register is a scan flip-flop (SDFHx1, whose QN output inverts the chain). Clock gates are ICGx1 behind the ``seaspray_clock_gate`` wrapper, with the test enable driven by ``scan_en`` or ``test_mode``. The tile has two chains and the top stitches them with its own registers into 16 chains: chains 0 to 14 on ``clk`` and chain 15 on ``hclk``. No chain mixes the clocks or ends on a synchronizer's first stage. In ``test_mode`` the reset synchronizers are bypassed so that the resets are controlled from their ports. The bypass is built from two kit cells (INVx1 and AO22x1) behind the ``seaspray_reset_bypass`` wrapper, as the clock gate is, so that synthesis keeps it apart and case analysis on ``test_mode`` cuts the path from the reset port in the functional mode.
 
 Top-level units
 ---------------
@@ -313,7 +315,7 @@ The top's logic is split into the units below, one module each, plus small wrapp
      - reads the running frame's half and drives the ``rhs_`` bus
    * - ``seaspray_step``
      - ``clk``, frozen
-     - registers the 16 partial sums, adds them, holds rr, and runs the radix-4 divider
+     - registers the 16 partial sums, adds them in three stages, holds rr, and runs the radix-4 divider
    * - ``seaspray_slope_ingress``
      - ``clk``
      - beats to words, frame boundaries, the two halves and ``slope_ready``
@@ -331,17 +333,21 @@ The top's logic is split into the units below, one module each, plus small wrapp
      - AHB-Lite protocol, registers, weight memory write port, the ``hclk`` ends of the handshakes
    * - ``seaspray_bank_ram``, ``seaspray_slope_ram``, ``seaspray_weight_ram``
      - ``clk`` (weights: both)
-     - macro wrappers with the port multiplexer, the stall hold register and the reset write block
-   * - ``seaspray_reset_sync``, ``seaspray_sync``, ``seaspray_clock_gate``
+     - macro wrappers with the port multiplexer, the stall hold register and the reset write block; the bank wrapper also holds the bank port's own stage, and the slope wrapper the reader's data stage
+   * - ``seaspray_reset_sync``, ``seaspray_reset_bypass``, ``seaspray_sync``, ``seaspray_clock_gate``
      -
-     - reset synchronizer, two-register synchronizer, clock gate
+     - reset synchronizer, its test-mode bypass, two-register synchronizer, clock gate
 
 Bank port
 ~~~~~~~~~
 
-The sequencer drives one address, ``ce`` and ``we`` to all 16 bank wrappers, and tile k drives the write data of bank k. While ``stall`` is low a wrapper passes the sequencer's access with ``ce`` and ``we``. While ``stall`` is high it passes the bridge's access instead (``ce`` only for the bridge's selected bank). On a rising edge where ``stall`` is high and the hold register is empty, the wrapper captures the macro's read data into the hold register. While the hold register is full the tile sees its contents, and it empties on the first edge where ``stall`` is low. Writes from either side are blocked while the reset write block is high. The weight memory's read port belongs to the sequencer alone, and its enable is taken only while ``stall`` is low, so its output holds through a stall.
+The sequencer drives one address, ``ce`` and ``we`` to all 16 bank wrappers, and tile k drives the write data of bank k. The last stage of the sequencer's bank access sits in every wrapper, beside its macro: the sequencer sends the value that the stage takes at the next edge, and keeps a copy of ``stall`` (``bank_stall``) for this alone. The bridge's access is registered in the wrappers in the same way and carried out a cycle after the bridge presents it. While ``stall`` is low a wrapper passes the sequencer's access with ``ce`` and ``we``. While ``stall`` is high it passes the bridge's access instead, in the cycles where the bridge has registered one for this bank, and no access otherwise.
+
+A bridge read takes one stalled cycle. In the next cycle the wrapper captures the word of the row that the bridge asked for, and the bridge takes it from there a cycle later, so no read data cross the die in the cycle of the read. A bridge write keeps the port for two stalled cycles: the row is read, and in the next cycle the wrapper writes it back with the bridge's word merged in.
+
+The hold register follows the macro's read data on every edge where it is empty, so on the first edge of a stall it takes the data of the access before, and it keeps them while full. While the hold register is full the tile sees its contents, and it empties on the first edge where ``stall`` is low. So ``stall`` reaches a wrapper only at the hold register's flag and the gate of the sequencer's ``ce`` and ``we``. Writes from either side are blocked while the wrapper's copy of the reset write block is high. The weight memory's read port belongs to the sequencer alone, and its enable is taken only while ``stall`` is low, so its output holds through a stall.
 
 Reset pipeline
 ~~~~~~~~~~~~~~
 
-``rst_n`` is synchronized by two registers. Their output sets the write block at once, resets the hub's reset register on the next edge, and that register resets every unit of the top and, through one more register inside each tile, the tiles. The write block is released two cycles after the hub's reset register, so it covers the tiles' own stage.
+``rst_n`` is synchronized by two registers. Their output resets the hub's reset register on the next edge, and that register resets every unit of the top and, through one more register inside each tile, the tiles. The same output sets the write block, which every bank wrapper registers beside its macro, so the block acts on the same edge as the hub's reset register, a cycle before any unit is reset. At the wrappers the block is released three cycles after the hub's reset register, so it covers the tiles' own stage.
