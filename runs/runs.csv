@@ -8,3 +8,4 @@ top_1 latency trial,placement,-585.8,-985096.2,-239.2,,not routed,291558
 top_2 earlier draw,placement,-390.7,-183261.2,4.7,0.094,not routed,292568
 top_2,placement,-584.1,-338254.2,5.1,0.087,not routed,292093
 top_3,clock tree,-376.7,-289705.8,2.5,,not routed,295493
+top_4,placement,-276.0,-3049.3,-0.3,0.094,not routed,293238
