@@ -59,9 +59,14 @@ module seaspray_bank_ram
   end
 
   // The bridge writes the row that it read in the cycle before, with its word merged in.
+  // Each word goes in at a constant offset. Yosys writes a variable offset here as a
+  // partly out-of-range part-select, which Verilator 5.046 reads wrongly in the
+  // flattened top of the mutant check (every word lands in bits 31:0).
   always_comb begin
     merged = macro_rdata;
-    merged[32 * bridge_word_index +: 32] = bridge_word_data;
+    for (int word = 0; word < 4; word++)
+      if (bridge_word_index == 2'(word))
+        merged[32 * word +: 32] = bridge_word_data;
   end
 
   // port multiplexer

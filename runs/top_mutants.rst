@@ -158,3 +158,10 @@ test that sees it:
 
 Not run here: coverage, the gate-level runs and every layout check. The mutant
 figures rest on the RTL only.
+
+The pipelined top moved the word merge from the bridge into each bank wrapper
+(``rtl/seaspray_bank_ram.sv``), where it came back with a variable offset. It now
+uses the same loop of constant offsets. Yosys proved the wrapper equal to the one
+with the variable offset (``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct``,
+with the SRAM as a black box): 739 of 739 ``$equiv`` cells proven. A copy that puts
+each word at the mirrored offset left 128 cells unproven and failed.
