@@ -4,7 +4,8 @@ set rest [lrange $argv 4 end]
 
 set platform $env(FLOW_HOME)/platforms/asap7
 set nldm $platform/lib/NLDM
-set_thread_count 8
+# The netlist is the same at any thread count, so SYNTH_THREADS only shares the machine.
+set_thread_count [expr {[info exists env(SYNTH_THREADS)] ? $env(SYNTH_THREADS) : 8}]
 
 # Libraries, slow corner
 # LVT comes first, so it sets the units and gives the flops; SLVT is the fast flavour.
