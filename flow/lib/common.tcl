@@ -134,3 +134,74 @@ proc cap_slvt_share {share} {
   }
   return $excess
 }
+
+# Constraints
+# A warning while the SDC is read means a pattern or an exception matched nothing, so
+# the stage stops there rather than run with a constraint lost.
+proc read_constraints {sdc} {
+  utl::redirectStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set output [utl::redirectStringEnd]
+  puts -nonewline $output
+  if {$failed} { error $message }
+  set warnings [regexp -all -line -inline {^\[WARNING [A-Z]+-[0-9]+\].*$} $output]
+  if {[llength $warnings]} {
+    error "[llength $warnings] warnings while reading $sdc, first: [lindex $warnings 0]"
+  }
+}
+
+# Every endpoint must be timed. check_setup also lists the D pins of the reset
+# synchronizers, which only a set_max_delay from the unclocked reset port times, so a
+# listed endpoint passes where a constrained path still reaches it.
+proc check_constraints {} {
+  utl::redirectStringBegin
+  set clean [check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]
+  set output [utl::redirectStringEnd]
+  puts -nonewline $output
+  if {$clean} return
+  set faults {}
+  set listing 0
+  set timed 0
+  foreach line [split $output \n] {
+    if {[regexp {^\s+(\S+)\s*$} $line -> name]} {
+      if {!$listing} continue
+      set endpoint [get_pins -quiet $name]
+      if {$endpoint eq ""} { set endpoint [get_ports -quiet $name] }
+      if {$endpoint eq "" || [llength [find_timing_paths -to $endpoint -path_delay max]] == 0} {
+        lappend faults "$name untimed"
+      } else {
+        incr timed
+      }
+    } elseif {[string trim $line] ne ""} {
+      set listing [string match "*unconstrained endpoints*" $line]
+      if {!$listing} { lappend faults [string trim $line] }
+    }
+  }
+  # A failed check_setup whose report lists nothing it can read counts as a gap too.
+  if {$timed == 0 && [llength $faults] == 0} { lappend faults "check_setup failed with no endpoint listed" }
+  if {[llength $faults]} {
+    error "constraints leave [llength $faults] gaps, first [lrange $faults 0 3]"
+  }
+  puts "check_constraints: $timed listed endpoints timed by path delays"
+}
+
+# Every supply pin must be on a supply net of its kind, which check_power_grid does not
+# see, and every supply net must hold together with the cells as placed.
+proc check_supplies {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [$iterm getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] supply pins off their nets, first [lrange $open 0 3]"
+  }
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+}

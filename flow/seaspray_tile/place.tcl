@@ -2,7 +2,7 @@
 source flow/seaspray_tile/setup.tcl
 source flow/lib/scan.tcl
 load_stage $build pdn
-read_sdc $sdc_func
+read_constraints $sdc_func
 set_layout_rules
 
 # First placement, for the flops' places
@@ -33,6 +33,8 @@ repair_timing -recover_power 100
 detailed_placement
 improve_placement
 check_placement
+check_supplies
+check_constraints
 
 save_stage $build place
 

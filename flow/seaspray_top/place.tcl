@@ -2,7 +2,7 @@
 source flow/seaspray_top/setup.tcl
 source flow/lib/scan.tcl
 load_stage $build pdn
-read_sdc $sdc_func
+read_constraints $sdc_func
 set_layout_rules
 join_all_units
 
@@ -49,6 +49,8 @@ join_all_units
 detailed_placement
 improve_placement
 check_placement
+check_supplies
+check_constraints
 
 save_stage $build place
 
