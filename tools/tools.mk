@@ -25,3 +25,12 @@ endef
 define layout_with
 	env $(1) $(LAYOUT_TOOL) -exit $(2) > $(3) 2>&1 || { grep -h "ERROR\|Error" $(3) | tail -20; exit 1; }
 endef
+
+# Equivalence of a placed level with its RTL: $(call prove,TOP,LAYOUT,WORK_DIR,RTL)
+# Only eqcheck's pass (exit 0) passes; no answer (2) fails as a difference does.
+define prove
+	mkdir -p $(3)
+	tools/equivalence.sh $(1) $(2) $(3) $(4) > $(3)/equivalence.log 2>&1 \
+	  || { tail -20 $(3)/equivalence.log; exit 1; }
+	grep -h "Verdict" $(3)/eqcheck.log
+endef
