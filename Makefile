@@ -17,7 +17,7 @@ TOP_SYNTH = build/synth/seaspray_top
 .PHONY: all tile top FORCE
 .PHONY: synth-tile floorplan-tile pdn-tile place-tile cts-tile eco-tile views-tile picture-tile check-tile
 .PHONY: synth-top floorplan-top pdn-top place-top cts-top eco-top picture-top check-top
-.PHONY: early-tile early-top
+.PHONY: early-tile early-top ci-layout ci-equivalence
 
 all: tile top
 tile: place-tile picture-tile check-tile
@@ -191,3 +191,15 @@ scan-top: $(TOP_GATES)
 	tools/simulate.sh gates scan_shift_tb $(CHECKS)/scan_top.log $(TOP_GATES) rtl/macros/*.sv tb/scan_shift_tb.sv +flops=$$flops +element=$$(sort -n $(TILE)/scan_chains.txt | tail -1)
 	grep "^chain\|^chains\|^longest\|ERROR\|SCAN SHIFT" $(CHECKS)/scan_top.log
 	grep -q "^SCAN SHIFT PASS" $(CHECKS)/scan_top.log
+
+# CI: both levels through placement, each with its layout check. The top needs the
+# tile's views, which place-top builds from the tile's clock tree stage.
+ci-layout:
+	$(MAKE) place-tile
+	$(MAKE) check-tile
+	$(MAKE) place-top
+	$(MAKE) check-top
+
+# CI: the tile's placed netlist against its RTL
+ci-equivalence: $(TILE)/place.odb
+	$(call prove,seaspray_tile,$(TILE)/place.odb,build/equivalence/seaspray_tile,$(TILE_RTL))
