@@ -18,7 +18,7 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEFAULT_OUTPUT = os.path.join(REPOSITORY, "tests", "cases")
 
 # slope_last beat of each frame, where a case ends a frame early
-LAST_BEATS = {"short": [999, None]}
+LAST_BEATS = {"short": [999, None], "small": [1001]}
 
 ALL_TAPS = [(m, dy, dx) for m in range(model.LAYERS) for dy in range(-2, 3) for dx in range(-2, 3)]
 
@@ -357,6 +357,50 @@ def make_zero(workload_image):
     return image
 
 
+def make_small(workload_image, weight=768):
+    """One x slope of one LSB, which only sensor 2 sees, in layer 0 alone.
+
+    Of the slope's four points in layer 0 only (26, 23) is inside the pupil,
+    and b there is -3 LSB, so the frame solves for a single point. rr is 9 and
+    pq is 6, and every low bit of the dividend 9 * 2**20 counts in alpha.
+    slope_last comes on beat 1,001, half way through word 250, so word 251 is
+    never written. Sensor 2's shift (2, -1) makes its beat of columns 0 to 12 in
+    y row 24 end on slope 4,016, the first slope of word 251, and the points of
+    that slope lie inside the pupil.
+    """
+    image = list(workload_image)
+    for layer in range(model.LAYERS):
+        for sensor in range(model.SENSORS):
+            image[model.slope_word_address(layer, sensor)] = model.encode_slope_word(model.SlopeWord(0, 0, 0))
+    image[model.slope_word_address(0, 2)] = model.encode_slope_word(model.SlopeWord(weight, 2, -1))
+
+    slopes = np.zeros(model.FRAME_SLOPES, dtype=np.int64)
+    sensor, axis, row, column = 2, 0, 24, 24
+    slopes[((2 * sensor + axis) * model.SLOPE_MAP + row) * model.SLOPE_MAP + column] = 1
+    return image, [slopes]
+
+
+exact_div = model.div
+
+
+def coarse_div(numerator, denominator):
+    """The step division with the low four bits of the numerator dropped."""
+    numerator = int(numerator)
+    kept = abs(numerator) >> 4 << 4
+    return exact_div(kept if numerator >= 0 else -kept, denominator)
+
+
+def low_bits_count(image, pupil, slopes, last_beat):
+    """Points of x_out that change when the division drops the numerator's low bits."""
+    exact = model.run_frame(image, pupil, slopes, None, last_beat)
+    model.div = coarse_div
+    try:
+        coarse = model.run_frame(image, pupil, slopes, None, last_beat)
+    finally:
+        model.div = exact_div
+    return int(np.count_nonzero(exact.x_out != coarse.x_out))
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--output", default=DEFAULT_OUTPUT, help="folder of the cases")
@@ -401,6 +445,13 @@ def main(argv=None):
     results = write_case(output, "short", image, [pupil] * 2, frames[:2], last_beats=LAST_BEATS["short"])
     assert results[0].events == model.SLOPE_LAST_EARLY
 
+    small_image, small_frames = make_small(image)
+    results = write_case(output, "small", small_image, [pupil], small_frames, last_beats=LAST_BEATS["small"])
+    assert results[0].events == model.SLOPE_LAST_EARLY
+    assert np.count_nonzero(results[0].b) == 1 and results[0].start_rr == 9
+    changed = low_bits_count(small_image, pupil, small_frames[0], LAST_BEATS["small"][0])
+    print(f"small frame 0: dropping the dividend's low bits changes x_out at {changed} points")
+    assert changed > 0
 
 if __name__ == "__main__":
     main()

@@ -192,7 +192,7 @@ def test_operator_matches_equation():
 def test_cases_are_current(tmp_path):
     make_cases.main(["--output", str(tmp_path)])
     names = sorted(os.listdir(tmp_path))
-    assert names == ["pupil_change", "saturate", "short", "weights_b", "workload", "zero"]
+    assert names == ["pupil_change", "saturate", "short", "small", "weights_b", "workload", "zero"]
     for name in names:
         generated = sorted(os.listdir(tmp_path / name))
         committed = sorted(f for f in os.listdir(os.path.join(CASES, name)) if f != "README.rst")
@@ -236,6 +236,18 @@ def test_short_frame_zeroes_missing_slopes():
     full = model.run_frame(image, pupil, slopes, last_beat=model.FRAME_BEATS - 1)
     assert short.events == model.SLOPE_LAST_EARLY and full.events == 0
     assert not np.array_equal(short.x_out, full.x_out)
+
+
+def test_small_frame_is_one_point():
+    path = os.path.join(CASES, "small")
+    image = model.read_hex(os.path.join(path, "weights.hex"))
+    pupil = model.pupil_from_lines(model.read_hex(os.path.join(path, "pupil0.hex")))
+    slopes = model.slopes_from_beats(model.read_hex(os.path.join(path, "frame0.hex")))
+    last_beat = make_cases.LAST_BEATS["small"][0]
+    result = model.run_frame(image, pupil, slopes, last_beat=last_beat)
+    assert np.count_nonzero(result.b) == 1 and np.count_nonzero(result.x_out) == 1
+    assert result.iterations[0].alpha == 3 << 19
+    assert make_cases.low_bits_count(image, pupil, slopes, last_beat) == 1
 
 
 def test_zero_frame_stays_zero():
