@@ -36,7 +36,7 @@ module seaspray_tb;
   localparam int WEIGHT_WORDS   = 128;
   localparam int SLOPE_SLOTS    = 16;
   localparam int EXPECT_SLOTS   = 24;
-  localparam int WEIGHT_SETS    = 3;
+  localparam int WEIGHT_SETS    = 4;
   localparam int PUPIL_SETS     = 2;
   localparam int BARRIER_LIMIT  = 34;
 
@@ -1039,6 +1039,9 @@ module seaspray_tb;
   bit reader_busy = 1'b0;
   int reader_reads = 0;
   int reader_bank_reads [BANKS];
+  int reader_gap_low = 20;
+  int reader_gap_high = 220;
+  int reader_pupil_set = 0;
 
   // Reads every bank in turn at random cycles, so that the bridge meets every
   // phase of the frames around it.
@@ -1049,9 +1052,10 @@ module seaspray_tb;
     int row;
     int word;
     reader_running = 1'b1;
+    reader_pupil_set = pupil_set;
     bank = 0;
     while (!reader_stop) begin
-      repeat ($urandom_range(220, 20)) @(negedge clk);
+      repeat ($urandom_range(reader_gap_high, reader_gap_low)) @(negedge clk);
       if (reader_stop)
         break;
       if (reader_pause)
@@ -1063,9 +1067,9 @@ module seaspray_tb;
       reader_busy = 1'b0;
       check(response == OKAY, $sformatf("bank read of bank %0d row %0d: %s", bank, row, response_name(response)));
       if (response == OKAY && word == 3)
-        check(data[31:24] === pupil_word(pupil_set, bank, row)[31:24],
+        check(data[31:24] === pupil_word(reader_pupil_set, bank, row)[31:24],
               $sformatf("bank %0d row %0d: pupil and reserved bits %h, expected %h", bank, row, data[31:24],
-                        pupil_word(pupil_set, bank, row)[31:24]));
+                        pupil_word(reader_pupil_set, bank, row)[31:24]));
       reader_reads++;
       reader_bank_reads[bank]++;
       bank = (bank + 1) % BANKS;
@@ -1267,6 +1271,61 @@ module seaspray_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // test_mode: the reset synchronizers are bypassed
+
+  // Rising edges of clk from a change of rst_n until slope_ready follows it. The
+  // ingress must be waiting for a frame, so that slope_ready is high out of reset.
+  task automatic time_compute_reset(string label, output int fall, output int rise);
+    @(negedge clk);
+    rst_n = 1'b0;
+    fall = 0;
+    while (slope_ready !== 1'b0 && fall < 40) begin
+      @(negedge clk);
+      fall++;
+    end
+    repeat (20) @(negedge clk);
+    forget_frames();
+    rst_n = 1'b1;
+    rise = 0;
+    while (slope_ready !== 1'b1 && rise < 40) begin
+      @(negedge clk);
+      rise++;
+    end
+    check(fall < 40 && rise < 40, $sformatf("%s: slope_ready did not follow rst_n", label));
+    queue_flush();
+    wait_status(COMPUTE_RESET, 1'b0, {label, ": leaving compute reset"});
+    wait_slopes_sent();
+  endtask
+
+  // Test mode must take exactly the two synchronizer stages out of each reset
+  // path, both when the reset falls and when it rises.
+  task automatic reset_bypass_checks();
+    logic [31:0] data;
+    int compute_fall [2];
+    int compute_rise [2];
+    int fabric_waits [2];
+    for (int mode = 0; mode < 2; mode++) begin
+      @(negedge clk);
+      test_mode = 1'(mode);
+      time_compute_reset(mode ? "compute reset in test_mode" : "compute reset", compute_fall[mode],
+                         compute_rise[mode]);
+      fabric_reset(mode ? "fabric reset in test_mode" : "fabric reset", 1'b0, ID_ADDR, '0, data);
+      fabric_waits[mode] = ahb_waits;
+      @(negedge clk);
+      test_mode = 1'b0;
+    end
+    $display("reset to slope_ready: %0d and %0d cycles, in test_mode %0d and %0d", compute_fall[0],
+             compute_rise[0], compute_fall[1], compute_rise[1]);
+    $display("wait states of the first transfer after hresetn: %0d, in test_mode %0d", fabric_waits[0],
+             fabric_waits[1]);
+    check(compute_fall[1] + 2 == compute_fall[0] && compute_rise[1] + 2 == compute_rise[0],
+          "test_mode does not bypass the two stages of the rst_n synchronizer");
+    check(fabric_waits[1] + 2 == fabric_waits[0],
+          "test_mode does not bypass the two stages of the hresetn synchronizer");
+    check_idle_status(1'b0, "after the resets in test_mode");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // traffic: stalls from every source, bank access, fabric resets and frame control
 
   task automatic test_traffic();
@@ -1300,6 +1359,8 @@ module seaspray_tb;
     fabric_reset("fabric reset with the grant", 1'b0, CONTROL_ADDR, '0, data);
     check(data === 32'd0, $sformatf("CONTROL %h after a fabric reset", data));
     wait_status(GRANT, 1'b0, "grant after a fabric reset");
+
+    reset_bypass_checks();
 
     // four frames with gaps, a slow estimate sink and bank reads all through
     est_ready_percent = 55;
@@ -1554,11 +1615,20 @@ module seaspray_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // cases: slope_last early and late, pupil change, saturation and zero divisors
+  // cases: slope_last early and late, pupil change, saturation, small values and
+  // zero divisors, with back-to-back bank reads through every frame
+
+  // A read every 30 cycles or so puts the bridge's one-cycle stalls on every
+  // kind of slot, the few cycles of each step-size reduction included.
+  task automatic case_frame(int expect_slot, string label, int count);
+    reader_pause = 1'b0;
+    run_frame(expect_slot, label, count);
+    pause_reader();
+  endtask
 
   task automatic run_case_frame(string case_name, int frame, int expect_slot, int count);
     logic [4:0] events;
-    run_frame(expect_slot, $sformatf("%s %0d", case_name, frame), count);
+    case_frame(expect_slot, $sformatf("%s %0d", case_name, frame), count);
     load_events(case_name, frame, events);
     expect_events(events, $sformatf("after %s frame %0d", case_name, frame));
     clear_events();
@@ -1572,12 +1642,15 @@ module seaspray_tb;
     int pupil_expected;
     int saturate_slopes [2];
     int saturate_expected [2];
+    int small_slopes;
+    int small_expected;
     int zero_slopes [2];
     int zero_expected [2];
-    watchdog_cycles = 600000;
+    watchdog_cycles = 650000;
     load_weights("short", "weights.hex", 0);
     load_weights("saturate", "weights.hex", 1);
     load_weights("zero", "weights.hex", 2);
+    load_weights("small", "weights.hex", 3);
     load_pupil("short", "pupil0.hex", 0);
     load_pupil("pupil_change", "pupil1.hex", 1);
     for (int f = 0; f < 2; f++) begin
@@ -1589,9 +1662,19 @@ module seaspray_tb;
       load_slopes("zero", frame_file("frame", f), zero_slopes[f]);
       load_expect("zero", frame_file("expect", f), zero_expected[f]);
     end
+    load_slopes("small", "frame0.hex", small_slopes);
+    load_expect("small", "expect0.hex", small_expected);
     load_expect("workload", "cold0.hex", long_expected);
     load_expect("pupil_change", "expect1.hex", pupil_expected);
     setup();
+
+    reader_gap_low = 0;
+    reader_gap_high = 6;
+    reader_pause = 1'b1;
+    reader_stop = 1'b0;
+    fork
+      random_bank_reads(0);
+    join_none
 
     // slope_last on beat 999, then a normal frame warm from the short one
     queue_frame(short_slopes[0], 1000);
@@ -1609,11 +1692,12 @@ module seaspray_tb;
     repeat (20) @(negedge clk);
     expect_events(5'(1 << SLOPE_LAST_LATE), "after the long frame arrived");
     clear_events();
-    run_frame(long_expected, "long frame", 3);
+    case_frame(long_expected, "long frame", 3);
     expect_events(5'd0, "after the long frame");
     take_grant();
     write_pupil(1, 1'b1, 0);
     release_grant();
+    reader_pupil_set = 1;
     run_case_frame("pupil_change", 1, pupil_expected, 4);
     check_pupil_rows(1, 64, "after the pupil change");
 
@@ -1623,11 +1707,22 @@ module seaspray_tb;
     write_weights(1);
     write_pupil(0, 1'b1, 1);
     release_grant();
+    reader_pupil_set = 0;
     queue_frame(saturate_slopes[0]);
     queue_frame(saturate_slopes[1]);
     wait_slopes_taken(1000 + 5 * FRAME_BEATS + 37);
     run_case_frame("saturate", 0, saturate_expected[0], 5);
     run_case_frame("saturate", 1, saturate_expected[1], 6);
+
+    // Small values, with slope_last on beat 1,001. Word 251 of half 0 still
+    // holds saturate frame 0, which the reader must read as zero.
+    plain_compute_reset();
+    take_grant();
+    write_weights(3);
+    release_grant();
+    queue_frame(small_slopes, 1002);
+    wait_slopes_sent();
+    run_case_frame("small", 0, small_expected, 7);
 
     // zero divisors
     plain_compute_reset();
@@ -1636,9 +1731,13 @@ module seaspray_tb;
     release_grant();
     queue_frame(zero_slopes[0]);
     queue_frame(zero_slopes[1]);
-    wait_slopes_taken(1000 + 7 * FRAME_BEATS + 37);
-    run_case_frame("zero", 0, zero_expected[0], 7);
-    run_case_frame("zero", 1, zero_expected[1], 8);
+    wait_slopes_taken(1000 + 7 * FRAME_BEATS + 37 + 1002);
+    run_case_frame("zero", 0, zero_expected[0], 8);
+    run_case_frame("zero", 1, zero_expected[1], 9);
+
+    stop_reader();
+    $display("bank reads during the case frames: %0d", reader_reads);
+    check(reader_reads >= 9 * 1000, $sformatf("only %0d bank reads during the case frames", reader_reads));
 
     // every frame has run, so a further start finds none
     pulse_frame_start();
@@ -1646,7 +1745,7 @@ module seaspray_tb;
     expect_events(5'(1 << START_DISCARDED), "frame_start with no frame left");
 
     check_pupil_rows(0, 64, "after the cases");
-    require_frames(8);
+    require_frames(9);
   endtask
 
   // ---------------------------------------------------------------------------
