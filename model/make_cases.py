@@ -357,27 +357,45 @@ def make_zero(workload_image):
     return image
 
 
+# The small frame's slope_last beat leaves word 251 unwritten. Its first slope,
+# 4,016, is y row 24, column 12 of sensor 2, and the shifts below put it at
+# places 12, 6 and 1 of a 13-slope beat in layers 0, 1 and 2.
+SMALL_BOUNDARY_SLOPE = 4016
+SMALL_BOUNDARY_SHIFTS = [(2, -1), (-4, 5), (-6, 0)]
+
+
 def make_small(workload_image, weight=768):
-    """One x slope of one LSB, which only sensor 2 sees, in layer 0 alone.
+    """One x slope of one LSB, which only sensor 1 sees, in layer 0 alone.
 
     Of the slope's four points in layer 0 only (26, 23) is inside the pupil,
     and b there is -3 LSB, so the frame solves for a single point. rr is 9 and
     pq is 6, and every low bit of the dividend 9 * 2**20 counts in alpha.
-    slope_last comes on beat 1,001, half way through word 250, so word 251 is
-    never written. Sensor 2's shift (2, -1) makes its beat of columns 0 to 12 in
-    y row 24 end on slope 4,016, the first slope of word 251, and the points of
-    that slope lie inside the pupil.
+    Sensor 2 has weights in every layer but no slopes, so only a slope that
+    the reader fails to return as zero reaches its terms.
     """
     image = list(workload_image)
     for layer in range(model.LAYERS):
         for sensor in range(model.SENSORS):
             image[model.slope_word_address(layer, sensor)] = model.encode_slope_word(model.SlopeWord(0, 0, 0))
-    image[model.slope_word_address(0, 2)] = model.encode_slope_word(model.SlopeWord(weight, 2, -1))
+        oy, ox = SMALL_BOUNDARY_SHIFTS[layer]
+        image[model.slope_word_address(layer, 2)] = model.encode_slope_word(model.SlopeWord(weight, oy, ox))
+    image[model.slope_word_address(0, 1)] = model.encode_slope_word(model.SlopeWord(weight, 2, -1))
 
     slopes = np.zeros(model.FRAME_SLOPES, dtype=np.int64)
-    sensor, axis, row, column = 2, 0, 24, 24
+    sensor, axis, row, column = 1, 0, 24, 24
     slopes[((2 * sensor + axis) * model.SLOPE_MAP + row) * model.SLOPE_MAP + column] = 1
     return image, [slopes]
+
+
+def boundary_points(image, pupil):
+    """Pupil points in each layer that the small frame's boundary slope reaches."""
+    slopes = np.zeros(model.FRAME_SLOPES, dtype=np.int64)
+    slopes[SMALL_BOUNDARY_SLOPE] = 1
+    maps = model.slope_maps(slopes)
+    words = model.decode_slope_words(image)
+    return [int(np.count_nonzero(pupil[layer] * model.fried_sum(maps[2, 0], maps[2, 1], words[layer][2].oy,
+                                                               words[layer][2].ox)))
+            for layer in range(model.LAYERS)]
 
 
 exact_div = model.div
@@ -449,6 +467,7 @@ def main(argv=None):
     results = write_case(output, "small", small_image, [pupil], small_frames, last_beats=LAST_BEATS["small"])
     assert results[0].events == model.SLOPE_LAST_EARLY
     assert np.count_nonzero(results[0].b) == 1 and results[0].start_rr == 9
+    assert min(boundary_points(small_image, pupil)) > 0
     changed = low_bits_count(small_image, pupil, small_frames[0], LAST_BEATS["small"][0])
     print(f"small frame 0: dropping the dividend's low bits changes x_out at {changed} points")
     assert changed > 0
