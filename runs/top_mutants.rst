@@ -118,9 +118,8 @@ Results
      - not measured
      - 1.6 GB (the bench's compile)
 
-The control draw passes and the all-logic draw fails by two mutants. The tiles stay
-out of the draw (they have their own). These nine survive and each still needs a
-test that sees it:
+The control draw passed and the all-logic draw failed by two mutants. The tiles stay
+out of the draw (they have their own). Nine mutants survived:
 
 .. list-table::
    :header-rows: 1
@@ -136,13 +135,13 @@ test that sees it:
      - rtl/seaspray_step.sv:33, ``!stall && step_go`` inverted (``operation``)
    * - 19
      - all
-     - rtl/seaspray_reset_sync.sv:17, ``test_mode`` stuck at 0 in the reset bypass
+     - rtl/seaspray_reset_sync.sv:17, ``test_mode`` stuck at 0 in the reset bypass of ``u_reset``
    * - 22
      - all
      - rtl/seaspray_slope_reader.sv:117, bit 0 of 16 inverted in ``slope_position >= 5'd16`` (``beat_high``)
    * - 25
      - all
-     - rtl/seaspray_handshake_request.sv:109, the ``!peer_alive`` branch always taken (``done``)
+     - rtl/seaspray_handshake_request.sv:109, the match of state WAIT stuck at 1 for ``done``
    * - 33
      - all
      - rtl/seaspray_control.sv:142, ``!stall`` stuck at 1 in ``ev_step_saturated && !stall``
@@ -156,8 +155,216 @@ test that sees it:
      - control
      - rtl/seaspray_divider.sv:137, ``running`` inverted (``dividend_low``)
 
-Not run here: coverage, the gate-level runs and every layout check. The mutant
-figures rest on the RTL only.
+Survivors answered
+------------------
+
+We ran the draw again at bb57401 (run m1) and got the same nine. For each one we read
+its cell in the mutated netlist, worked out what it changes at the ports, and then
+either wrote the stimulus that shows it or argued below that no legal input does.
+The mutated netlist of m1 also served to try each new test on its mutant before the
+draw was repeated (runs m2 at f450a9a and m3 at 44638b2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+     - Answer
+   * - 19
+     - the ``clk`` reset keeps its two synchronizer stages in test mode
+     - caught in ``traffic`` by the reset timing with and without ``test_mode``
+   * - 22
+     - place 12 of a reader beat (the last of 13 slopes) is filed under the wrong word
+       when it is the first slope of the next word
+     - caught in ``cases`` by the new case ``small``
+   * - 99
+     - a stall in the reduction lets ``sum_valid`` run ahead of the sum
+     - caught in ``cases``, which now reads the banks about every 30 cycles through
+       every frame
+   * - 100
+     - the dividend's low bits are shifted in as bits 3:2 twelve times over
+     - caught in ``cases`` by the new case ``small``
+   * - 0
+     - each RR0 and ALPHA step starts four cycles later
+     - survives: a latency of 36 cycles a frame, inside the budget
+   * - 11, 25, 33, 97
+     - see below
+     - survive: no change at the ports under the top's own units
+
+New tests
+~~~~~~~~~
+
+**Reset bypass (19).** The plan synchronizes each reset with two registers and
+bypasses them in test mode. The traffic run now resets both domains twice while
+idle, once with ``test_mode`` low and once high, and requires test mode to be
+exactly two cycles faster both ways: from ``rst_n`` to ``slope_ready`` as it falls
+and as it rises, and in the wait states of the first AHB-Lite transfer after
+``hresetn``. The RTL gives 4 and 4 cycles, 2 and 2 in test mode, and 5 wait states,
+3 in test mode. Mutant 19 gives::
+
+    reset to slope_ready: 4 and 4 cycles, in test_mode 4 and 4
+    BENCH FAIL traffic at cycle 118865: test_mode does not bypass the two stages of the rst_n synchronizer
+
+The ``hclk`` half was seen to fail on a copy of the slave whose synchronizer has
+``test_mode`` tied low (four-state simulator, 5 wait states in both modes).
+
+**Case small (22, 100).** A new case from the reference model (tests/cases/README.rst
+gives the details). One slope of one LSB reaches a single pupil point, so b is -3 LSB
+there, rr is 9, pq is 6 and alpha is div(9, 6) = 1.5. Every low bit of the dividend
+9 * 2**20 counts. Mutant 100 makes alpha 1.78 and moves x at that point from -4 to -5
+LSB::
+
+    BENCH FAIL cases at cycle 426602: frame small 0: 1 beats differ (0 with unknown bits), the first is beat 95 (row 23 of banks 12 to 15), 000000000000fffffb000000, expected 000000000000fffffc000000
+
+The same frame ends with ``slope_last`` on beat 1,001, so word 251 is never written,
+and it goes into the half that saturate frame 0 filled. Sensor 2 has no slopes in
+it, but a weight in every layer, with shifts that put slope 4,016 (the first of word
+251) at places 12, 6 and 1 of a beat in layers 0, 1 and 2. A reader that returns the
+old slope there changes b at pupil points. Yosys makes one comparator per place, and
+mutant 22 is the one of place 12::
+
+    BENCH FAIL cases at cycle 426602: frame small 0: 183 beats differ (0 with unknown bits), the first is beat 22 (row 5 of banks 8 to 11), ffffeefffff8000000000000, expected 000000000000000000000000
+
+Hand-made copies with the comparator of place 1 or place 6 changed in the same way
+fail too (270 and 259 beats, four-state simulator). The other ten places are not
+tried, because a frame has only three layers. The generator checks that the frame
+depends on the dividend's low bits (one point changes when they are dropped, none in
+workload frame 0, where the check would fail) and that slope 4,016 reaches pupil
+points in every layer.
+
+**Bank reads through the case frames (99).** A stall can meet a step only through the
+bridge (the reader and the estimate output are idle then), and a bank read stalls for
+one cycle. Mutant 99 shows only if that cycle is one of the two in which the reduction
+holds ``group_valid`` or ``sum_valid``. The cases run now reads the banks with gaps of
+0 to 6 cycles through all nine frames, 11,327 reads in all, or one every 31 cycles of
+a frame. That hits some step in most frames. Mutant 99 then raises ``sum_valid`` twice
+or loses it, and the frame hangs::
+
+    BENCH FAIL cases at cycle 273187: short 1: frame_done 2 not seen within 120000 cycles
+
+This is a catch by chance, not by design. The first frame missed and the second hit.
+With about 6% a step and 17 steps a frame, nine frames all missing is unlikely
+(an estimate), but a schedule change will move the hits.
+
+Arguments for the survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draw's proof cuts out every instance and starts from zeros with all inputs free,
+so it could not use what the sequencer, the bridge or the crossing guarantee. The
+arguments below use only that.
+
+**Mutant 0.** ``STEP_TAP`` is ``WB_READ_TAP + 2 (LANES - 1) + DOT_DELAY`` = 26, and the
+mutant compares the tap with 30. In group ``GROUPS`` the sequencer issues only the
+write-back of the last output row (reads at taps 6 to 12, writes at 15 to 21). Taps
+26 to 29 are empty slots. The tiles' partial sums are final at tap 26 and are cleared
+only by the next pass's first write-back, which comes after ``step_done``. The step
+unit therefore loads the same 16 sums four cycles later and gives the same rr or
+alpha. The nine RR0 and ALPHA steps of a frame each start four cycles late, and nothing
+else changes. The workload run on the mutant prints::
+
+    frame 0: 39038 cycles (FRAME_CYCLES 39035), ITERATION_CYCLES 3921, BARRIER_CYCLES 19
+
+against 39,002, 38,999, 3,917 and 19 on the RTL. BARRIER_CYCLES is counted from
+``step_now``, so it does not show the four cycles. The mutant is not equivalent, but
+the specification bounds the cycle counts without fixing them (4,000 an iteration,
+40,000 a frame), and both stay inside. Only a check that pins FRAME_CYCLES would kill
+it, and such a check must be rewritten with every change of the schedule, which the
+pipelining under way will make. We left it out.
+
+**Mutant 11.** The mutant loads ``operation`` from ``step_op`` in every cycle except
+the unstalled cycle of ``step_go``, where the original loads it. Let t be that cycle.
+The sequencer sets ``step_op`` and ``step_go`` on the same edge and changes
+``step_op`` only there, so ``step_op`` is the new value from t until the next step.
+At t the sequencer is in PHASE_STEP, so ``step_now`` is 0 and ``step_go`` is 0 from
+t + 1. The mutant's ``operation`` is therefore the new value from t + 2 on, in every
+case, and from t + 1 if t - 1 was stalled. The original's is the new value from t + 1.
+``operation`` is read only with ``sum_valid`` (the ``divide_start`` and RR0 terms),
+with ``divide_start`` (``swap``) and with ``divide_done``. ``sum_valid`` comes at the
+third unstalled edge after t at the earliest, and ``divide_done`` later. The old
+value is read by neither, because the previous step ended (``step_done``) long before
+t. After a reset neither unit reads ``operation`` before the first ``step_go``.
+
+**Mutant 25.** The mutated cell is the match of state WAIT in the logic of ``done``,
+so the mutant's ``done`` is ``peer_alive && acknowledge_sync`` in every state, not in
+WAIT alone. In WAIT the two agree. IDLE is entered from DRAIN only with
+``acknowledge_sync`` low, and the answering side raises acknowledge only for a
+request, which is sent only on leaving IDLE, so extra pulses come only in SETTLE and
+DRAIN. The slave reads ``channel_done`` in three places. ``access_finished`` and
+``access_failed`` both need ``access_sent``, which is set only on the edge that sends
+a command from IDLE, and is cleared on the edge after the genuine ``done`` or
+``failed`` (the transfer then ends with ``hreadyout`` or ``hresp``) and in reset. So
+``access_sent`` is low whenever an extra pulse comes. The third is
+``grant_confirmed``, which an extra pulse loads again with
+``sent_fresh && response_status[0]``. ``response`` changes only in WAIT (or clears
+without ``peer_alive``, which clears ``grant_confirmed`` anyway), and ``sent_fresh``
+changes only on a send, which needs IDLE, or on a CONTROL change, which clears
+``grant_confirmed`` and ``sent_fresh`` on the same edge. The reload therefore gives
+the value the register already holds.
+
+**Mutant 33.** The mutant counts STEP_SATURATED in a stalled cycle as well.
+``ev_step_saturated`` is a register of the frozen step unit, so a pulse that meets a
+stall is held through it and the original counts it in the first cycle after, where
+``events`` then agrees. Only a stall at the cycle after a step's ``divide_done`` can
+show the difference. At a step the slope reader and the estimate output are idle, and
+a bank write needs the grant, which no frame holds, so that stall is the single
+stalled cycle of a bank read. Call the read's ASK cycle a. Its stalled cycle is a + 1,
+the mutant sets the bit at a + 2 and the original at a + 3. The crossing carries one
+command at a time, and the read's own answer takes ``events`` at a + 3 (``access_done``),
+so no answer ever carries the one cycle in which they differ.
+
+**Mutant 97.** In PHASE_RHS_WORD the mutant clears ``reader_finished`` at counts 0
+and 1 and lets ``reader_done`` set it at count 2, where the original clears it at
+count 2 whatever ``reader_done`` is. Both enter PHASE_RHS_WAIT with it cleared unless
+``reader_done`` is high at count 2. ``reader_done`` is high for one unstalled cycle at
+the end of a reader pass, and a pass starts only with ``reader_start`` after count 2.
+The sequencer leaves PHASE_RHS_WAIT only after it has seen that pulse, then spends 16
+cycles in PHASE_RHS_MULTIPLY, so no pass is running and ``reader_done`` is low in
+every PHASE_RHS_WORD. The first one of a frame follows either the last pass of the
+previous frame, long finished, or a reset of both units.
+
+All five also survived the new runs, including the dense bank reads of the cases run,
+which put stalls on the steps that 11 and 33 depend on. Nothing here is a proof in a
+tool.
+
+Results of the new tests
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - m1 (bb57401)
+     - m3 (44638b2)
+   * - all-logic draw (bar 85%)
+     - 24 of 30 caught (80%), 4 replaced as proved equivalent
+     - 26 of 30 caught (86.7%), 4 replaced as proved equivalent
+   * - control draw (bar 70%)
+     - 17 of 20 caught (85%), 1 replaced as proved equivalent
+     - 19 of 20 caught (95%), 1 replaced as proved equivalent
+   * - survivors
+     - 0, 11, 19, 22, 25, 33 and 97, 99, 100
+     - 0, 11, 25, 33 and 97
+   * - bench on the RTL
+     - 8 of 8 items, 17 frames compared
+     - 8 of 8 items, 18 frames compared
+   * - bench runs in Verilator (cases, recovery, traffic, workload)
+     - 9.3, 6.8, 4.0 and 4.8 s (24.9 s)
+     - 10.7, 6.8, 4.2 and 4.6 s (26.4 s)
+   * - mutant check time at -j 4
+     - 560 s
+     - 621 s
+
+Both bars are met. The check still fails in m3, only because signoff/pending keeps
+the row of the failed draw::
+
+    fail pending/all: nothing fails under the pending row seaspray_top:mutants:all: remove the row
+
+The four runs pass in the four-state simulator (``tools/sim4.sh seaspray_tb
+tb/seaspray_tb.f +test=NAME``) and the model's self-checks pass (30 tests). The run
+times above come from machines shared with other jobs and vary by about 10%.
+
+Not run here: coverage, the gate-level runs and every layout check. The mutant figures
+rest on the RTL only, and the bench was not run from random starts.
 
 The pipelined top moved the word merge from the bridge into each bank wrapper
 (``rtl/seaspray_bank_ram.sv``), where it came back with a variable offset. It now
