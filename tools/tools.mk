@@ -17,13 +17,15 @@ define synthesize
 endef
 
 # One layout stage: $(call layout,SCRIPT,LOG)
+# The stage's wall time and peak memory close its log.
+STAGE_TIME = /usr/bin/time -a -f "stage wall %e s, peak %M kB"
 define layout
-	$(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 || { grep -h "ERROR\|Error" $(2) | tail -20; exit 1; }
+	$(STAGE_TIME) -o $(2) $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 || { grep -h "ERROR\|Error" $(2) | tail -20; exit 1; }
 endef
 
 # One layout stage with an environment setting: $(call layout_with,SETTING,SCRIPT,LOG)
 define layout_with
-	env $(1) $(LAYOUT_TOOL) -exit $(2) > $(3) 2>&1 || { grep -h "ERROR\|Error" $(3) | tail -20; exit 1; }
+	env $(1) $(STAGE_TIME) -o $(3) $(LAYOUT_TOOL) -exit $(2) > $(3) 2>&1 || { grep -h "ERROR\|Error" $(3) | tail -20; exit 1; }
 endef
 
 # Equivalence of a placed level with its RTL: $(call prove,TOP,LAYOUT,WORK_DIR,RTL)
