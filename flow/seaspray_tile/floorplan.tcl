@@ -49,7 +49,17 @@ set_io_pin_constraint -pin_names [get_ports {bank_rd_* bank_wr_*}] -region left:
 set_io_pin_constraint -pin_names [get_ports halo_n_*] -region top:*
 set_io_pin_constraint -pin_names [get_ports {halo_s_* halo_out_*}] -region bottom:*
 set_io_pin_constraint -pin_names [get_ports {tap_* stall step_* rhs_* dot_* clk rst_n scan_* test_mode}] -region right:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Every rail meets each strap in a stack of vias whose M3 pads reach past the north and
+# south edges, so the M3 pins there keep 0.1 um clear of each strap pair.
+set die_width [expr {$sites * $site_width}]
+set strap_clearance {}
+for {set x $strap_offset} {$x < $die_width} {set x [expr {$x + $strap_pitch}]} {
+  set low [format %.3f [expr {$x - $strap_width / 2 - 0.1}]]
+  set high [format %.3f [expr {$x + $strap_width * 1.5 + $strap_spacing + 0.1}]]
+  foreach edge {top bottom} { lappend strap_clearance -exclude $edge:$low-$high }
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$strap_clearance
 
 save_stage $build floorplan
 

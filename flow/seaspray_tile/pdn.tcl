@@ -16,7 +16,7 @@ add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # Straps
 # One VDD and one VSS strap every 4.32 um (90 M5 tracks) keeps the tile's own drop
 # near 0.2% with the top's M6 straps crossing every strap.
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5
+add_pdn_stripe -grid tile -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}

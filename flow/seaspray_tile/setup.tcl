@@ -24,6 +24,12 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
+# Power grid straps on M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 4.32
+set strap_offset 1.5
+
 # Pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M3
