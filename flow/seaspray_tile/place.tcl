@@ -20,12 +20,18 @@ write_chain_lengths [stitch_chains $elements $chains [expr {10 * 270}]] $build/s
 global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
 
+# Port buffers
+# Sign-off wants a buffer between each switching input and its logic, and the repairs
+# that follow keep the buffers that this command puts in.
+buffer_ports -inputs
+
 # Repair
-# scan_en is held by case analysis in both modes, and repair leaves such a net unbuffered,
-# so the case analysis is lifted while repair builds its tree.
-unset_case_analysis [get_ports scan_en]
+# scan_en and test_mode are held by case analysis in both modes, and repair leaves such
+# nets unbuffered, so the case analysis is lifted while repair builds their trees. The
+# clock gates' test enable (test_mode or scan_en) runs across the tile to all five gates.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup
 # Spare slack goes back to leakage: SLVT cells off the late paths return to LVT, which
 # keeps the SLVT share under its 28% bound.
