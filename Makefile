@@ -15,7 +15,8 @@ TILE_SYNTH = build/synth/seaspray_tile
 TOP_SYNTH = build/synth/seaspray_top
 
 .PHONY: all tile top FORCE
-.PHONY: synth-tile floorplan-tile pdn-tile place-tile cts-tile eco-tile views-tile picture-tile check-tile
+.PHONY: synth-tile floorplan-tile pdn-tile place-tile cts-tile groute-tile route-tile eco-tile final-tile views-tile
+.PHONY: picture-tile route-picture-tile check-tile signoff-tile
 .PHONY: synth-top floorplan-top pdn-top place-top cts-top eco-top picture-top check-top
 .PHONY: early-tile early-top ci-layout ci-equivalence
 
@@ -57,27 +58,60 @@ $(TILE)/cts.stamp: $(TILE)/place.odb FORCE
 $(TILE)/cts.odb: $(TILE)/cts.stamp
 	$(call layout,flow/seaspray_tile/cts.tcl,$(TILE)/cts.log)
 
+groute-tile: $(TILE)/groute.odb
+$(TILE)/groute.stamp: $(TILE)/cts.odb FORCE
+	@$(STAMP) $@ $(TILE)/cts.def $(TILE_SETUP) flow/seaspray_tile/groute.tcl
+$(TILE)/groute.odb: $(TILE)/groute.stamp
+	$(call layout,flow/seaspray_tile/groute.tcl,$(TILE)/groute.log)
+
+route-tile: $(TILE)/route.odb
+$(TILE)/route.stamp: $(TILE)/groute.odb FORCE
+	@$(STAMP) $@ $(TILE)/groute.def $(TILE_SETUP) flow/seaspray_tile/route.tcl
+$(TILE)/route.odb: $(TILE)/route.stamp
+	$(call layout,flow/seaspray_tile/route.tcl,$(TILE)/route.log)
+
+# Timing ECO on the routed tile
 eco-tile: $(TILE)/eco.odb
-$(TILE)/eco.stamp: $(TILE)/cts.odb FORCE
-	@$(STAMP) $@ $(TILE)/cts.def $(TILE_SETUP) flow/lib/eco.tcl flow/seaspray_tile/eco.tcl
+$(TILE)/eco.stamp: $(TILE)/route.odb FORCE
+	@$(STAMP) $@ $(TILE)/route.def $(TILE_SETUP) flow/seaspray_tile/eco.tcl
 $(TILE)/eco.odb: $(TILE)/eco.stamp
 	$(call layout,flow/seaspray_tile/eco.tcl,$(TILE)/eco.log)
 
-# Tile views for the top, one corner a session
+# Database, DEF, netlist, parasitics and GDS for sign-off
+final-tile: $(TILE)/final.gds
+$(TILE)/final.stamp: $(TILE)/eco.odb FORCE
+	@$(STAMP) $@ $(TILE)/eco.def $(TILE_SETUP) flow/seaspray_tile/final.tcl flow/lib/stream_gds.py
+$(TILE)/final.gds: $(TILE)/final.stamp
+	$(call layout,flow/seaspray_tile/final.tcl,$(TILE)/final.log)
+	$(STAGE_TIME) -o $(TILE)/gds.log klayout -zz -r flow/lib/stream_gds.py -rd def=$(TILE)/final.def -rd out=$@ > $(TILE)/gds.log 2>&1 \
+	  || { tail -5 $(TILE)/gds.log; rm -f $@; exit 1; }
+$(TILE)/final.odb $(TILE)/final.def: $(TILE)/final.gds ;
+
+# Tile views for the top, one corner a session, from the final layout (VIEW_SOURCE=cts
+# gives early views from the clock tree stage)
+VIEW_SOURCE ?= final
 views-tile: $(TILE)/views/seaspray_tile.lef
-$(TILE)/views.stamp: $(TILE)/cts.odb FORCE
-	@$(STAMP) $@ $(TILE)/cts.def $(TILE_SETUP) flow/seaspray_tile/abstract.tcl
+$(TILE)/views.stamp: $(TILE)/$(VIEW_SOURCE).odb FORCE
+	@$(STAMP) $@ $(TILE)/$(VIEW_SOURCE).def $(TILE_SETUP) flow/seaspray_tile/abstract.tcl
 $(TILE)/views/seaspray_tile.lef: $(TILE)/views.stamp
-	$(call layout_with,VIEW_CORNER=fast,flow/seaspray_tile/abstract.tcl,$(TILE)/views_fast.log)
-	$(call layout_with,VIEW_CORNER=typical,flow/seaspray_tile/abstract.tcl,$(TILE)/views_typical.log)
-	$(call layout_with,VIEW_CORNER=slow,flow/seaspray_tile/abstract.tcl,$(TILE)/views_slow.log)
+	$(call layout_with,VIEW_CORNER=fast VIEW_SOURCE=$(VIEW_SOURCE),flow/seaspray_tile/abstract.tcl,$(TILE)/views_fast.log)
+	$(call layout_with,VIEW_CORNER=typical VIEW_SOURCE=$(VIEW_SOURCE),flow/seaspray_tile/abstract.tcl,$(TILE)/views_typical.log)
+	$(call layout_with,VIEW_CORNER=slow VIEW_SOURCE=$(VIEW_SOURCE),flow/seaspray_tile/abstract.tcl,$(TILE)/views_slow.log)
 
 picture-tile: runs/seaspray_tile_place.png
 runs/seaspray_tile_place.png: $(TILE)/place.odb flow/checks/picture.tcl
 	BLOCK=seaspray_tile STAGE=place IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/checks/picture.tcl > $(TILE)/picture.log 2>&1
 
+route-picture-tile: runs/seaspray_tile_final.png
+runs/seaspray_tile_final.png: $(TILE)/final.gds flow/checks/picture.tcl
+	BLOCK=seaspray_tile STAGE=final RESOLUTION=0.25 IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/checks/picture.tcl > $(TILE)/picture_final.log 2>&1
+
 check-tile:
 	BLOCK=seaspray_tile openroad -no_init -exit flow/checks/check_layout.tcl
+
+# Whole sign-off of the routed tile (20 to 40 minutes, up to 20 GB)
+signoff-tile: $(TILE)/final.gds
+	signoff run signoff/seaspray_tile.toml --out build/signoff/tile -j 4
 
 early-tile:
 	signoff run signoff/seaspray_tile.toml --early $(TILE)/place.def

@@ -37,6 +37,15 @@ set pin_layer_vertical M3
 # Routing
 set min_layer M2
 set max_layer M5
+set layer_adjustment 0.0
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO
+# Hold inside the tile reads a few ps worse in flat timing at the top, so the ECO
+# starts below 5 ps of hold and pads to 10.
+set eco_hold_floor 5
+set eco_hold_margin 10
+set eco_slew_margin 10
 
 # Scan
 set scan_chains 2

@@ -1,0 +1,58 @@
+# GDS of a routed DEF with the kit's cell layouts: klayout -zz -r stream_gds.py -rd def=... -rd out=...
+# Optional: -rd tech=LYT -rd lefs="A.lef B.lef" -rd cells="A.gds B.gds" (default the ASAP7 platform's)
+import os
+import re
+import sys
+
+import pya
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+lyt = globals().get("tech") or os.path.join(platform, "KLayout", "asap7.lyt")
+if globals().get("lefs"):
+    lef_files = lefs.split()
+else:
+    lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+    lef_files += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "SL", "R")]
+if globals().get("cells"):
+    cell_files = cells.split()
+else:
+    cell_files = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("L", "SL", "R")]
+
+# Layer map, pin and label purposes from the kit's technology file. The LEF paths are
+# given in full, because the file's own ones count from the DEF's folder.
+technology = pya.Technology()
+technology.load(lyt)
+options = technology.load_layout_options
+config = options.lefdef_config
+config.lef_files = [os.path.abspath(path) for path in lef_files]
+config.read_lef_with_def = False
+
+# Cell layouts stand in for the LEF views, as instances of the kit's own cells.
+libraries = []
+for path in cell_files:
+    library = pya.Layout()
+    library.read(path)
+    libraries.append(library)
+config.macro_layouts = libraries
+config.macro_resolution_mode = 0
+options.lefdef_config = config
+
+layout = pya.Layout()
+layout.read(os.path.abspath(globals()["def"]), options)
+top = layout.top_cell()
+
+# Every cell that a LEF names must come from the cell layouts. One that does not would
+# be drawn from its LEF view, or left empty, and the GDS would not be the kit's.
+macros = set()
+for path in lef_files:
+    with open(path) as handle:
+        macros.update(re.findall(r"^MACRO\s+(\S+)", handle.read(), re.MULTILINE))
+known = {cell.name for library in libraries for cell in library.each_cell()}
+used = {layout.cell(index).name for index in top.each_child_cell()}
+missing = sorted(name for name in used & macros if name not in known or layout.cell(name).is_empty())
+if missing:
+    print(f"ERROR: {len(missing)} cells have no layout of their own, first {missing[:5]}")
+    sys.exit(1)
+
+layout.write(out)
+print(f"wrote {out}: top {top.name}, {top.child_instances()} instances of {len(used & macros)} kit cells")
