@@ -124,8 +124,18 @@ module seaspray_bank_bridge
   assign bridge_we = (state == READ) && write;
 
 `ifndef SYNTHESIS
+  // Registers hold any value until the first reset, so the checks start after it.
+  logic reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // The sequencer's stall register must follow bridge_stall_req by one cycle.
-  port_used_in_stall: assert property (@(posedge clk) disable iff (!rst_n)
+  port_used_in_stall: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (state == READ || state == WRITE) |-> stall);
 `endif
 

@@ -160,7 +160,17 @@ module seaspray_estimate_out
   end
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) take |-> (!staging_full || move))
+  // Registers hold any value until the first reset, so the checks start after it.
+  logic reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) take |-> (!staging_full || move))
     else $error("estimate row lost: staging register still full");
 `endif
 

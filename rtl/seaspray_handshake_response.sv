@@ -103,7 +103,17 @@ module seaspray_handshake_response #(
   end
 
 `ifndef SYNTHESIS
-  complete_only_when_busy: assert property (@(posedge clk) disable iff (!rst_n) complete |-> state == BUSY);
+  // Registers hold any value until the first reset, so the checks start after it.
+  logic reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  complete_only_when_busy: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) complete |-> state == BUSY);
 `endif
 
 endmodule

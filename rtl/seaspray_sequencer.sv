@@ -751,8 +751,18 @@ module seaspray_sequencer
   end
 
 `ifndef SYNTHESIS
+  // Registers hold any value until the first reset, so the checks start after it.
+  logic reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // A barrier runs from step_go to the cycle the new step size is at the tiles' inputs.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (phase == PHASE_STEP) |-> (barrier_count + 32'(STEP_STAGES) <= 32'(BARRIER_LIMIT)))
     else $error("barrier longer than %0d cycles", BARRIER_LIMIT);
 `endif

@@ -250,7 +250,17 @@ module seaspray_slope_ingress
   end
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> (buffer_count != 2'(BUFFER_WORDS) || pop))
+  // Registers hold any value until the first reset, so the checks start after it.
+  logic reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push |-> (buffer_count != 2'(BUFFER_WORDS) || pop))
     else $error("slope word buffer overflow");
 `endif
 

@@ -95,6 +95,16 @@ module seaspray_step
   end
 
 `ifndef SYNTHESIS
+  // Registers hold any value until the first reset, so the checks start after it.
+  logic reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   logic busy;
 
   always_ff @(posedge clk) begin
@@ -104,7 +114,7 @@ module seaspray_step
       busy <= (busy | step_go) & ~step_done;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) (step_go && !stall) |-> !busy)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (step_go && !stall) |-> !busy)
     else $error("step_go while a step is running");
 `endif
 

@@ -1214,6 +1214,16 @@ module seaspray_top
   );
 
 `ifndef SYNTHESIS
+  // Registers hold any value until the first reset, so the checks start after it.
+  logic reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_hub_n)
+      reset_seen <= 1'b1;
+
   // The reduction takes the partial sums through the band registers, a cycle after step_go,
   // so the tiles must hold them from step_go until the reduction has moved on.
   logic sums_pending;
@@ -1225,7 +1235,7 @@ module seaspray_top
       sums_pending <= step_go;
   end
 
-  partial_sums_held: assert property (@(posedge clk) disable iff (!rst_hub_n) sums_pending |-> $stable(dot_sum))
+  partial_sums_held: assert property (@(posedge clk) disable iff (!rst_hub_n || !reset_seen) sums_pending |-> $stable(dot_sum))
     else $error("partial dot products changed before the reduction took them");
 `endif
 
