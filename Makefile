@@ -17,7 +17,7 @@ TOP_SYNTH = build/synth/seaspray_top
 .PHONY: all tile top FORCE
 .PHONY: synth-tile floorplan-tile pdn-tile place-tile cts-tile groute-tile route-tile eco-tile final-tile views-tile
 .PHONY: picture-tile route-picture-tile check-tile signoff-tile
-.PHONY: synth-top floorplan-top pdn-top place-top cts-top eco-top picture-top check-top
+.PHONY: synth-top floorplan-top pdn-top place-top route-trial-top cts-top eco-top picture-top check-top
 .PHONY: early-tile early-top ci-layout ci-equivalence
 
 all: tile top
@@ -140,9 +140,14 @@ $(TOP)/pdn.odb: $(TOP)/pdn.stamp
 
 place-top: $(TOP)/place.odb
 $(TOP)/place.stamp: $(TOP)/pdn.odb FORCE
-	@$(STAMP) $@ $(TOP)/pdn.def $(TOP_SETUP) flow/lib/scan.tcl flow/seaspray_top/place.tcl
+	@$(STAMP) $@ $(TOP)/pdn.def $(TOP_SETUP) flow/lib/scan.tcl flow/seaspray_top/broadcast.tcl flow/seaspray_top/place.tcl
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call layout,flow/seaspray_top/place.tcl,$(TOP)/place.log)
+
+# Trial global route of the placement: reports only, the placement stays as it is
+route-trial-top: $(TOP)/reports/route_trial_broadcast.txt
+$(TOP)/reports/route_trial_broadcast.txt: $(TOP)/place.odb flow/seaspray_top/route_trial.tcl
+	$(call layout,flow/seaspray_top/route_trial.tcl,$(TOP)/route_trial.log)
 
 cts-top: $(TOP)/cts.odb
 $(TOP)/cts.stamp: $(TOP)/place.odb FORCE

@@ -4,7 +4,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 
 # Tool hooks: the router's own settings live with the tools, in the file that
 # LAYOUT_HOOKS names. Without it every hook does nothing.
-proc layout_hook {step} { return {} }
+proc layout_hook {step args} { return {} }
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
@@ -111,7 +111,7 @@ proc join_all_units {} {
 
 # SLVT cells with the most setup slack go back to their LVT twins until SLVT makes up
 # at most the given share of the cells. The twins have the same footprint, so nothing
-# moves. Returns the number of cells swapped.
+# moves. Cells kept from repair keep their flavour. Returns the number of cells swapped.
 proc cap_slvt_share {share} {
   set cells 0
   set ranked {}
@@ -119,7 +119,7 @@ proc cap_slvt_share {share} {
     set name [get_property $cell ref_name]
     if {[string match TAPCELL* $name] || ![string match *_ASAP7_75t_* $name]} continue
     incr cells
-    if {![string match *_ASAP7_75t_SL $name]} continue
+    if {![string match *_ASAP7_75t_SL $name] || [[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
     set slack 1e9
     foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
       set slack [expr {min($slack, [get_property $pin slack_max])}]

@@ -1,6 +1,7 @@
 # seaspray_top placement: scan stitching by location, then timing-driven placement
 source flow/seaspray_top/setup.tcl
 source flow/lib/scan.tcl
+source flow/seaspray_top/broadcast.tcl
 load_stage $build pdn
 read_constraints $sdc_func
 set_layout_rules
@@ -20,6 +21,54 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 stitch_chains [scan_elements clk $tiles] $clk_chains [expr {40 * 270}]
 stitch_chains [scan_elements hclk {}] $hclk_chains [expr {40 * 270}]
+
+# Broadcast trees
+# Stall, the weight and tap broadcast and the rhs_ bus leave one register each at the hub
+# and reach all sixteen tiles. Their trees are planned from the floorplan, kept out of
+# repair, and routed on the upper layers.
+set plan [broadcast_plan $channel]
+set tree_nets {}
+set tree_buffers {}
+set tree_points {}
+set trees {}
+dict for {port source} [broadcast_sources $broadcast_ports] {
+  lassign $source net pins
+  set masters [expr {$port eq "stall" ? $stall_masters : $broadcast_masters}]
+  lappend trees [list [string map {[ _ ] {}} $port] [unbuffered_source $net] [tile_sinks $pins $plan] $masters]
+  # The stall's loads in the bank wrappers get a tree of their own from the same
+  # register, so that they load none of the tiles' junctions.
+  if {$port eq "stall"} {
+    set sinks [wrapper_leaves stall [launching_cell $net] $plan $masters [expr {round($wrapper_margin * 1000)}]]
+    lappend trees [list stall_banks [unbuffered_source $net] $sinks $masters]
+  }
+}
+
+# The trees take their offsets in the order of the ports, so that the first lie nearest
+# the channels' middle.
+set roots [dict create]
+set index 0
+foreach tree $trees {
+  lassign $tree label source sinks masters
+  set offset [expr {$broadcast_band * ($index + 0.5) / [llength $trees]}]
+  set root [build_broadcast_tree $label $source $sinks $plan $masters $broadcast_hop $offset]
+  dict lappend roots [$source getName] $label $root
+  incr index
+}
+set source_nets {}
+dict for {name labelled_roots} $roots {
+  set net [[ord::get_db_block] findNet $name]
+  remove_idle_buffers $net
+  lappend source_nets {*}[isolate_tree_source [lindex $labelled_roots 0] [dict values $labelled_roots] [dict get $broadcast_masters local]]
+}
+set tree_net_names [lmap net $tree_nets { $net getName }]
+set_dont_touch [get_nets [concat $tree_net_names [lmap net $source_nets { $net getName }]]]
+layout_hook route_layers $broadcast_layers $tree_net_names
+puts "broadcast trees: [llength $tree_nets] nets, [llength $tree_buffers] buffers"
+
+# The buffers hold their points while the rest is placed around them, and the repairs
+# keep their sizes. They take legal sites with the rest at the detailed placement.
+foreach inst $tree_buffers { $inst setPlacementStatus FIRM }
+set_dont_touch [get_cells [lmap inst $tree_buffers { $inst getName }]]
 
 # Timing-driven placement
 global_placement -timing_driven -skip_initial_place -density $place_density
@@ -46,13 +95,14 @@ repair_timing -recover_power 100
 estimate_parasitics -placement
 puts "SLVT cells returned to LVT: [cap_slvt_share 0.27]"
 join_all_units
+foreach inst $tree_buffers { $inst setPlacementStatus PLACED }
 detailed_placement
+foreach inst $tree_buffers { $inst setPlacementStatus FIRM }
 improve_placement
 check_placement
 check_supplies
 check_constraints
-
-save_stage $build place
+tree_displacement $reports/place_tree.txt
 
 # Reports
 estimate_parasitics -placement
@@ -61,20 +111,16 @@ report_checks -path_delay max -corner slow -group_path_count 200 -format end >> 
 report_design_area > $reports/place_area.txt
 report_timing_summary $reports/place_area.txt
 
-# Stall and weight broadcast at every tile, with the distance from the hub register
-set handle [open $reports/place_broadcast.txt w]
-puts $handle "tile path startpoint slack_ps distance_um"
-foreach tile [lsort [lmap {inst lengths} $tiles { $inst getName }]] {
-  foreach {path ports} {stall stall weight {tap_weight* tap_source* tap_control*}} {
-    set ends [find_timing_paths -to [get_pins [lmap port $ports { string cat $tile/ $port }]] \
-      -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1]
-    foreach end $ends {
-      set start [sta::sta_to_db_pin [get_property $end startpoint]]
-      set finish [sta::sta_to_db_pin [get_property $end endpoint]]
-      set distance [expr {(abs([[$start getBBox] xCenter] - [[$finish getBBox] xCenter]) +
-                           abs([[$start getBBox] yCenter] - [[$finish getBBox] yCenter])) / 1000.0}]
-      puts $handle [format "%s %s %s %.1f %.1f" $tile $path [get_full_name [get_property $end startpoint]] [get_property $end slack] $distance]
-    }
-  }
+# Broadcast paths at every tile and bank wrapper
+report_broadcast $reports/place_broadcast.txt slow
+
+# The stall's trees route in wires of twice the width and spacing, which halves their
+# resistance. The rule is given after the reports, because the router's estimate from
+# placement counts a rule only in the session that created it. Placement figures are
+# therefore without it, and global routing shows its gain.
+create_ndr -name stall_wide -width [list [string map {- :} $broadcast_layers] *2] -spacing [list [string map {- :} $broadcast_layers] *2]
+foreach name $tree_net_names {
+  if {[string match stall_* $name]} { assign_ndr -ndr stall_wide -net $name }
 }
-close $handle
+
+save_stage $build place

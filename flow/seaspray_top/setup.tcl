@@ -74,6 +74,24 @@ set tile_chain_file build/seaspray_tile/scan_chains.txt
 # Placement
 set place_density 0.60
 
+# Broadcast trees: the tile ports that one hub register drives, most critical first, the
+# trees' buffers by stage, their longest trunk hop, the width of the band that their buses
+# and trunks share, their layers, and how far outside a bank wrapper's region the stall
+# loads of that wrapper may lie
+set tile_master seaspray_tile
+set broadcast_ports {stall tap_* rhs_valid rhs_axis rhs_row* rhs_block* rhs_data*}
+set broadcast_masters {
+  trunk BUFx12f_ASAP7_75t_L drop BUFx12f_ASAP7_75t_L local BUFx6f_ASAP7_75t_L
+  wrapper BUFx12f_ASAP7_75t_L wrapper_inverted INVx11_ASAP7_75t_L
+}
+# The stall has about 480 ps to the tiles against the broadcast's 840, so its own trees,
+# some 40 buffers, are SLVT.
+set stall_masters [dict merge $broadcast_masters {trunk BUFx12f_ASAP7_75t_SL drop BUFx12f_ASAP7_75t_SL}]
+set broadcast_hop 200.0
+set broadcast_band 60.0
+set broadcast_layers M6-M7
+set wrapper_margin 10.0
+
 if {![info exists corners]} { set corners {slow fast} }
 read_kit $macro_lefs
 read_corners $corners $macro_libs
