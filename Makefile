@@ -17,7 +17,7 @@ TOP_SYNTH = build/synth/seaspray_top
 .PHONY: all tile top FORCE
 .PHONY: synth-tile floorplan-tile pdn-tile place-tile cts-tile groute-tile route-tile eco-tile final-tile views-tile
 .PHONY: picture-tile route-picture-tile check-tile signoff-tile
-.PHONY: synth-top floorplan-top pdn-top place-top route-trial-top cts-top eco-top picture-top check-top
+.PHONY: synth-top floorplan-top pdn-top place-top route-trial-top cts-top check-clock-top route-trial-cts-top eco-top picture-top check-top
 .PHONY: early-tile early-top ci-layout ci-equivalence
 
 all: tile top
@@ -144,16 +144,24 @@ $(TOP)/place.stamp: $(TOP)/pdn.odb FORCE
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call layout,flow/seaspray_top/place.tcl,$(TOP)/place.log)
 
-# Trial global route of the placement: reports only, the placement stays as it is
-route-trial-top: $(TOP)/reports/route_trial_broadcast.txt
-$(TOP)/reports/route_trial_broadcast.txt: $(TOP)/place.odb flow/seaspray_top/route_trial.tcl
-	$(call layout,flow/seaspray_top/route_trial.tcl,$(TOP)/route_trial.log)
+# Trial global routes of the placement and of the clock tree: reports only
+route-trial-top: $(TOP)/reports/place_groute_broadcast.txt
+$(TOP)/reports/place_groute_broadcast.txt: $(TOP)/place.odb flow/seaspray_top/route_trial.tcl
+	$(call layout_with,STAGE=place,flow/seaspray_top/route_trial.tcl,$(TOP)/place_groute.log)
 
 cts-top: $(TOP)/cts.odb
 $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
-	@$(STAMP) $@ $(TOP)/place.def $(TOP_SETUP) flow/lib/scan.tcl flow/seaspray_top/cts.tcl
+	@$(STAMP) $@ $(TOP)/place.def $(TOP_SETUP) flow/lib/scan.tcl flow/seaspray_top/broadcast.tcl flow/seaspray_top/clock.tcl flow/seaspray_top/cts.tcl
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call layout,flow/seaspray_top/cts.tcl,$(TOP)/cts.log)
+
+# Skew of clk across the compute domain, tiles' insertion delay included; fails over 100 ps
+check-clock-top: $(TOP)/cts.odb
+	$(call layout_with,STAGE=cts,flow/checks/clock_skew.tcl,$(TOP)/cts_clock_skew.log)
+
+route-trial-cts-top: $(TOP)/reports/cts_groute_broadcast.txt
+$(TOP)/reports/cts_groute_broadcast.txt: $(TOP)/cts.odb flow/seaspray_top/route_trial.tcl
+	$(call layout_with,STAGE=cts,flow/seaspray_top/route_trial.tcl,$(TOP)/cts_groute.log)
 
 eco-top: $(TOP)/eco.odb
 $(TOP)/eco.stamp: $(TOP)/cts.odb FORCE

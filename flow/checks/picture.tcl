@@ -14,8 +14,22 @@ if {$block eq "seaspray_top"} {
 }
 read_def build/$block/$::env(STAGE).def
 
+set options {}
+# KEEP: a regular expression of standard cells to show alone, for a picture of a tree.
+# The other standard cells and the supply nets are left out of this session's layout.
+if {[info exists ::env(KEEP)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && ![regexp $::env(KEEP) [$inst getName]]} { odb::dbInst_destroy $inst }
+  }
+  lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+}
+# AREA: a window {x1 y1 x2 y2} in microns
+if {[info exists ::env(AREA)]} {
+  lappend options -area $::env(AREA)
+}
+
 set resolution [expr {$block eq "seaspray_tile" ? 0.1 : 0.5}]
 if {[info exists ::env(RESOLUTION)]} {
   set resolution $::env(RESOLUTION)
 }
-save_image -resolution $resolution $::env(IMAGE)
+save_image {*}$options -resolution $resolution $::env(IMAGE)

@@ -305,10 +305,12 @@ proc wrapper_leaves {label register plan masters margin} {
 # load moves behind a buffer of its own. Repair then builds the tree for those loads
 # below that buffer and cannot push a root down into it. An inverter between the
 # register and the roots gets the same treatment, since its input net carries loads
-# too. Returns the nets so kept.
-proc isolate_tree_source {label roots master} {
+# too, and takes the given master and keeps it: repair would otherwise shrink it where
+# the ideal clocks of placement leave slack. Returns the nets so kept and the inverters.
+proc isolate_tree_source {label roots master inverter} {
   set top [ord::get_db_block]
   set kept {}
+  set inverters {}
   set keep [lmap root $roots { $root getInst }]
   set net [[lindex $roots 0] getNet]
   while 1 {
@@ -332,10 +334,12 @@ proc isolate_tree_source {label roots master} {
     lappend kept $net
     set driver [[$net getFirstOutput] getInst]
     if {![is_inverter $driver]} break
+    $driver swapMaster [[ord::get_db] findMaster $inverter]
+    lappend inverters $driver
     set keep [list $driver]
     set net [[$driver findITerm A] getNet]
   }
-  return $kept
+  return [list $kept $inverters]
 }
 
 # How far the tree's buffers stand from their planned points, by stage of the tree

@@ -55,13 +55,19 @@ foreach tree $trees {
   incr index
 }
 set source_nets {}
+set source_inverters {}
 dict for {name labelled_roots} $roots {
   set net [[ord::get_db_block] findNet $name]
   remove_idle_buffers $net
-  lappend source_nets {*}[isolate_tree_source [lindex $labelled_roots 0] [dict values $labelled_roots] [dict get $broadcast_masters local]]
+  set label [lindex $labelled_roots 0]
+  set masters [expr {$label eq "stall" ? $stall_masters : $broadcast_masters}]
+  lassign [isolate_tree_source $label [dict values $labelled_roots] [dict get $masters local] [dict get $masters inverter]] nets inverters
+  lappend source_nets {*}$nets
+  lappend source_inverters {*}$inverters
 }
 set tree_net_names [lmap net $tree_nets { $net getName }]
 set_dont_touch [get_nets [concat $tree_net_names [lmap net $source_nets { $net getName }]]]
+set_dont_touch [get_cells -quiet [lmap inst $source_inverters { $inst getName }]]
 layout_hook route_layers $broadcast_layers $tree_net_names
 puts "broadcast trees: [llength $tree_nets] nets, [llength $tree_buffers] buffers"
 

@@ -82,15 +82,33 @@ set tile_master seaspray_tile
 set broadcast_ports {stall tap_* rhs_valid rhs_axis rhs_row* rhs_block* rhs_data*}
 set broadcast_masters {
   trunk BUFx12f_ASAP7_75t_L drop BUFx12f_ASAP7_75t_L local BUFx6f_ASAP7_75t_L
-  wrapper BUFx12f_ASAP7_75t_L wrapper_inverted INVx11_ASAP7_75t_L
+  inverter INVx3_ASAP7_75t_L wrapper BUFx12f_ASAP7_75t_L wrapper_inverted INVx11_ASAP7_75t_L
 }
 # The stall has about 480 ps to the tiles against the broadcast's 840, so its own trees,
 # some 40 buffers, are SLVT.
-set stall_masters [dict merge $broadcast_masters {trunk BUFx12f_ASAP7_75t_SL drop BUFx12f_ASAP7_75t_SL}]
+set stall_masters [dict merge $broadcast_masters {
+  trunk BUFx16f_ASAP7_75t_SL drop BUFx12f_ASAP7_75t_SL inverter INVx4_ASAP7_75t_SL
+}]
 set broadcast_hop 200.0
 set broadcast_band 60.0
 set broadcast_layers M6-M7
 set wrapper_margin 10.0
+
+# Clock tree of clk: its buffers by stage, the longest hop between them, how far above
+# the channels' middle its buses run, the widest cluster of registers under one root, the
+# slew aimed at the clock pins, its layers, the cells of the tree builder's part, and the
+# pads that balance it to within the tolerance. The pads and the tree builder's cells are
+# SLVT, whose delays shrink from the slow corner to the fast one as the planned tree's do,
+# which keeps the balance at both.
+set clock_masters {trunk BUFx16f_ASAP7_75t_SL drop BUFx12f_ASAP7_75t_SL}
+set clock_hop 150.0
+set clock_offset 4.0
+set clock_cluster 120.0
+set clock_slew 45.0
+set clock_layers M6-M7
+set clock_tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_pad BUFx2_ASAP7_75t_SL
+set clock_tolerance 20.0
 
 if {![info exists corners]} { set corners {slow fast} }
 read_kit $macro_lefs
