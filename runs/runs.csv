@@ -9,3 +9,7 @@ top_2 earlier draw,placement,-390.7,-183261.2,4.7,0.094,not routed,292568
 top_2,placement,-584.1,-338254.2,5.1,0.087,not routed,292093
 top_3,clock tree,-376.7,-289705.8,2.5,,not routed,295493
 top_4,placement,-276.0,-3049.3,-0.3,0.094,not routed,293238
+top_5,placement,-321.7,-108416.2,5.2,0.089,not routed,292398
+top_5 global route trial,global route,-281.9,-55936.5,1.2,,not routed,292398
+top_6,clock tree,-270.1,-196048.7,4.8,,not routed,293764
+top_6 global route trial,global route,-297.5,-93950.4,-24.2,,not routed,293764
