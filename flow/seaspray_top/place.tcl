@@ -70,6 +70,9 @@ set_dont_touch [get_nets [concat $tree_net_names [lmap net $source_nets { $net g
 set_dont_touch [get_cells -quiet [lmap inst $source_inverters { $inst getName }]]
 layout_hook route_layers $broadcast_layers $tree_net_names
 puts "broadcast trees: [llength $tree_nets] nets, [llength $tree_buffers] buffers"
+# The trees' buffers are made after the power grid's global connection, so their supply
+# pins are joined here.
+global_connect
 
 # The buffers hold their points while the rest is placed around them, and the repairs
 # keep their sizes. They take legal sites with the rest at the detailed placement.
