@@ -13,3 +13,8 @@ top_5,placement,-321.7,-108416.2,5.2,0.089,not routed,292398
 top_5 global route trial,global route,-281.9,-55936.5,1.2,,not routed,292398
 top_6,clock tree,-270.1,-196048.7,4.8,,not routed,293764
 top_6 global route trial,global route,-297.5,-93950.4,-24.2,,not routed,293764
+tile_3,placement,40.8,0,-0.7,,not routed,9479
+tile_3,clock tree,19.2,0,9.9,,not routed,10066
+tile_3,global route,12.3,0,10.1,0,not routed,10173
+tile_3,detailed route,9.9,0,7.9,0,0,10173
+tile_3,sign-off,23.3,0,8.1,0,0,10117
