@@ -10,13 +10,26 @@ The routed tile, 132.35 x 115.56 um, with M5 on top.
 What the first layout showed
 ----------------------------
 
-With a quarter of each layer's tracks held back in global routing, 10,757 gcell edges ran over the reduced capacity, although every edge still had free tracks. We give the global router the full capacity instead. It then ends with no overflow::
+With a quarter of each layer's tracks held back in global routing, 10,757 gcell edges ran over the reduced capacity, although every edge still had free tracks. We give the global router the full capacity instead. It then ends with no overflow on any layer.
 
-    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-    M2              418767        150071           35.84%             0 /  0 /  0
-    M3              703761        412395           58.60%             0 /  0 /  0
-    M4              530790        283747           53.46%             0 /  0 /  0
-    M5              498078        283690           56.96%             0 /  0 /  0
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tracks used
+     - Overflow
+   * - M2
+     - 35.8%
+     - 0
+   * - M3
+     - 58.6%
+     - 0
+   * - M4
+     - 53.5%
+     - 0
+   * - M5
+     - 57.0%
+     - 0
 
 The first detailed route left six markers after nine rounds, all of them shorts between M3 pins on the north and south edges and the M3 pads of the via stacks that join each rail to the M5 straps. Those pads reach past the die edge, and the pins had been placed before the grid existed. The floorplan now keeps the north and south pins 0.1 um clear of each strap pair, and detailed routing closes with no marker (13,943 in the first round, 0 after the tenth).
 
