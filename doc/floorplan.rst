@@ -73,6 +73,8 @@ Pins
 
 ``halo_out_*`` goes to both neighbours, so one of the two routes crosses the tile. We put it on the south edge, where it meets the next band's ``halo_n_*`` directly, and the northbound copy has 600 ps of its cycle for the 116 um.
 
+The north and south pins keep 0.1 um clear of each M5 strap pair. Every rail meets the straps in a stack of vias whose M3 pads reach past these edges, and a pin over one of them is a short that the router cannot clear.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -208,7 +210,7 @@ Clocking
 
 ``clk`` (1.0 ns) and ``hclk`` (4.0 ns) are asynchronous. Every crossing is a handshake with its data held stable, so the constraints bound each crossing to one ``clk`` period (``set_max_delay -ignore_clock_latency``) and drop hold, and the two resets enter synchronizers with the same bound. Uncertainty is 30 ps for setup and 8 ps for hold on ``clk``, 120 and 8 ps on ``hclk``, and both levels carry 5% derates early and late on cells and nets, and 10% on the SRAMs, whose views are typical only.
 
-The tile's tree has a mean insertion delay of 293 ps at the slow corner with 9 ps of skew between its registers, and it reaches the clock gates 218 ps before the registers. The tile's timing models carry that tree, and the top's tree is balanced to it.
+The routed tile's tree has a mean insertion delay of 253 ps at the slow corner with 19 ps of skew between its registers (sign-off in tile_3). Estimated at the clock tree stage it read 293 ps with 9 ps of skew in tile_2, and it reached the clock gates 218 ps before the registers. The tile's timing models carry that tree, and the top's tree must be balanced to it, with the SRAM clock pins taken off the macro tree and hung on the register tree. Until the top's tree is built, its timing is read with ideal clocks against the models.
 
 The top's ``clk`` tree is planned from the floorplan. A trunk runs from the ``clk`` pin on the south edge along the edge to the middle column's channel and up it to a branch point, which divides it so that both halves are equally long from there. Each half has an H-tree over the five column junctions, in the channel between its two tile rows, and a buffer beside each tile's clock pin takes the clock from its column's junction. Every other sink goes to the nearest junction: the registers in groups by junction and unit region, each under a root at its middle that the tree builder fills in below, and each SRAM clock pin on a buffer of its own. Pads then bring all of them to one arrival, with the tiles' registers counted the tile's insertion delay (274 ps from its slow view at the pin's slew) after the tile's clock pin. Across the compute domain the spread is 49.6 ps at the slow corner and 68.0 ps at the fast one, which ``flow/checks/clock_skew.tcl`` measures and holds to 100 ps (run top_6). The clock reaches the tiles' pins about 530 ps in and the registers about 800 ps in, at the slow corner. ``hclk`` has the tree builder's own tree.
 
@@ -246,7 +248,7 @@ The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um and those between 
 Placement
 ---------
 
-Both levels are placed with timing at the slow corner, after a first placement that gives the flops their places for the scan chains. Repair builds a tree for ``scan_en`` with its case analysis lifted for the time, and at the top a fanout bound of 24 makes it build a tree for the bank address. After setup repair, spare slack goes back to leakage, and where SLVT cells still pass 27% of the cells, those with the most slack return to their LVT twins, so the bound of 28% holds.
+Both levels are placed with timing at the slow corner, after a first placement that gives the flops their places for the scan chains. Repair builds trees for ``scan_en`` and, in the tile, for ``test_mode``, which drives the test enable of the five clock gates, with their case analysis lifted for the time. In the tile every input gets a buffer at its port before repair, and at the top a fanout bound of 24 makes it build trees for stall and the bank address, which reach some 4,000 pins. After setup repair, spare slack goes back to leakage, and where SLVT cells still pass 27% of the cells, those with the most slack return to their LVT twins, so the bound of 28% holds.
 
 At the top, the stall, the weight and tap broadcast and the ``rhs_`` bus each leave one register at the hub for all sixteen tiles, and get planned trees before the timing-driven placement. From a root beside the register, a trunk runs to the middle column's channel and along it to each half, where a bus runs along the channel between the half's two tile rows with a junction at each column channel east of the tiles. Each junction drives the next one and, through a drop, both tiles of its column. The buffers are held at their points while the rest is placed, are kept from repair, and route on M6 and M7, the stall's in wires of twice the width. The buses and trunks of the 269 trees share a band of 60 um over the tiles, which leave M6 and M7 free. The stall's loads in the bank wrappers get a second tree of their own. A register copy for each half would shorten the stall's path by about 40 ps, but needs a change of the RTL (run top_5).
 
@@ -283,6 +285,8 @@ At the top, the stall, the weight and tap broadcast and the ``rhs_`` bus each le
      - 46% (with macros)
      - -270.1
      - -196.0
+
+The routed tile meets setup by 23 ps and hold by 8 ps at sign-off (runs/tile_3.rst). It routes on M2 to M5 with the global router's full capacity and no overflow, and its views for the top are written from the routed layout with its extracted parasitics, one corner a session.
 
 The top misses by far. Its worst paths are single-cycle paths across the array: the bank bridge's 16 to 1 read, the bridge's write data into the far banks, the slope reader's two halves, and the partial sums into the first adder stage. They need a register stage in the RTL or a proven multicycle, which the floorplan cannot replace. The stall and the broadcast meet at every tile (run top_5), and ``runs/`` keeps their per-tile slacks.
 
