@@ -13,6 +13,7 @@ rtl/seaspray_estimate_out.sv
 rtl/seaspray_handshake_request.sv
 rtl/seaspray_handshake_response.sv
 rtl/seaspray_reduce.sv
+rtl/seaspray_reset_bypass.sv
 rtl/seaspray_reset_pipeline.sv
 rtl/seaspray_reset_sync.sv
 rtl/seaspray_sequencer.sv
@@ -30,4 +31,6 @@ rtl/seaspray_tile_update.sv
 rtl/seaspray_tile_window.sv
 rtl/seaspray_top.sv
 rtl/seaspray_weight_ram.sv
+tb/models/ao22_cell.sv
+tb/models/inv_cell.sv
 tb/seaspray_tb.sv
