@@ -1117,22 +1117,29 @@ module seaspray_tb;
     write_waits_most = 0;
 
     // software rows of every bank with the grant
+    // Each bank wrapper holds its own copy of the bridge's word, so every data bit of
+    // every bank and word position is written and read back at 0 and at 1: first the
+    // complement of the software words, then the words themselves.
     take_grant();
-    for (int bank = 0; bank < BANKS; bank++)
-      for (int word = 0; word < 4; word++) begin
-        burst_addr.push_back(bank_addr(bank, software_row(bank), word));
-        burst_data.push_back(software_word(bank, word));
-      end
-    ahb_write_burst("software rows");
-    for (int bank = 0; bank < BANKS; bank++)
-      for (int word = 0; word < 4; word++) begin
-        bank_read(bank, software_row(bank), word, data, response);
-        check(response == OKAY && data === software_word(bank, word),
-              $sformatf("bank %0d row %0d word %0d reads %h (%s)", bank, software_row(bank), word, data,
-                        response_name(response)));
-        read_waits_least = ahb_waits < read_waits_least ? ahb_waits : read_waits_least;
-        read_waits_most = ahb_waits > read_waits_most ? ahb_waits : read_waits_most;
-      end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int word = 0; word < 4; word++) begin
+          burst_addr.push_back(bank_addr(bank, software_row(bank), word));
+          burst_data.push_back(pass == 0 ? ~software_word(bank, word) : software_word(bank, word));
+        end
+      ahb_write_burst(pass == 0 ? "software rows, complement" : "software rows");
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int word = 0; word < 4; word++) begin
+          logic [31:0] expected;
+          expected = pass == 0 ? ~software_word(bank, word) : software_word(bank, word);
+          bank_read(bank, software_row(bank), word, data, response);
+          check(response == OKAY && data === expected,
+                $sformatf("bank %0d row %0d word %0d reads %h (%s), expected %h", bank, software_row(bank), word,
+                          data, response_name(response), expected));
+          read_waits_least = ahb_waits < read_waits_least ? ahb_waits : read_waits_least;
+          read_waits_most = ahb_waits > read_waits_most ? ahb_waits : read_waits_most;
+        end
+    end
 
     // one word merged into a row, the rest kept, in the order of the bus
     bank_write(9, software_row(9), 2, 32'hdead_beef, response);
