@@ -23,6 +23,7 @@ module seaspray_tb;
   localparam int WARM          = 4;
 
   // EVENTS bits
+  localparam int SLOPE_LAST_EARLY = 1;
   localparam int SLOPE_LAST_LATE  = 2;
   localparam int START_DISCARDED  = 3;
   localparam int START_OVERRUN    = 4;
@@ -301,15 +302,16 @@ module seaspray_tb;
     end
   end
 
-  // Queues one frame from a slot. A last_beat other than FRAME_BEATS - 1 moves
-  // slope_last, and beats past the file's 2,028 carry random data.
-  function automatic void queue_frame(int slot, int beats = FRAME_BEATS, int last_beat = -1);
+  // Queues beats first_beat to beats - 1 of a frame from a slot. A last_beat other
+  // than FRAME_BEATS - 1 moves slope_last, or leaves it out when it lies past the
+  // queued beats, and beats past the file's 2,028 carry random data.
+  function automatic void queue_frame(int slot, int beats = FRAME_BEATS, int last_beat = -1, int first_beat = 0);
     slope_item_t item;
     if (slot < 0)
       return;
     if (last_beat < 0)
       last_beat = beats - 1;
-    for (int n = 0; n < beats; n++) begin
+    for (int n = first_beat; n < beats; n++) begin
       item.flush = 1'b0;
       item.last = n == last_beat;
       item.data = n < FRAME_BEATS ? slope_beats[slot * FRAME_BEATS + n] : {$urandom, $urandom};
@@ -1721,6 +1723,28 @@ module seaspray_tb;
     run_case_frame("saturate", 0, saturate_expected[0], 5);
     run_case_frame("saturate", 1, saturate_expected[1], 6);
 
+    // Zero slopes with slope_last on beat 507, the end of word 126, sent only once the
+    // frame has run into the end of what came before. The reader first needs word 126
+    // for the beat of slopes 2,028 to 2,036 (layer 0, sensor 1, y row 0), which runs on
+    // into word 127, so it waits there and sees the frame end while holding that beat.
+    // Half 0 still holds saturate frame 0, and the slopes of word 127 on that beat reach
+    // pupil points through sensor 1's weight, so any of them taken as written shows in x.
+    plain_compute_reset();
+    take_grant();
+    write_weights(0);
+    release_grant();
+    queue_frame(zero_slopes[0], 504, 504);
+    wait_slopes_sent();
+    reader_pause = 1'b0;
+    expect_frame(zero_expected[0], "zero slopes with a held end");
+    pulse_frame_start();
+    repeat (3000) @(negedge clk);
+    queue_frame(zero_slopes[0], 508, 507, 504);
+    wait_frames_done(7, "zero slopes with a held end");
+    pause_reader();
+    expect_events(5'(1 << SLOPE_LAST_EARLY), "after the frame with a held end");
+    clear_events();
+
     // Small values, with slope_last on beat 1,001. Word 251 of half 0 still
     // holds saturate frame 0, which the reader must read as zero.
     plain_compute_reset();
@@ -1729,7 +1753,7 @@ module seaspray_tb;
     release_grant();
     queue_frame(small_slopes, 1002);
     wait_slopes_sent();
-    run_case_frame("small", 0, small_expected, 7);
+    run_case_frame("small", 0, small_expected, 8);
 
     // zero divisors
     plain_compute_reset();
@@ -1738,13 +1762,13 @@ module seaspray_tb;
     release_grant();
     queue_frame(zero_slopes[0]);
     queue_frame(zero_slopes[1]);
-    wait_slopes_taken(1000 + 7 * FRAME_BEATS + 37 + 1002);
-    run_case_frame("zero", 0, zero_expected[0], 8);
-    run_case_frame("zero", 1, zero_expected[1], 9);
+    wait_slopes_taken(1000 + 7 * FRAME_BEATS + 37 + 508 + 1002);
+    run_case_frame("zero", 0, zero_expected[0], 9);
+    run_case_frame("zero", 1, zero_expected[1], 10);
 
     stop_reader();
     $display("bank reads during the case frames: %0d", reader_reads);
-    check(reader_reads >= 9 * 1000, $sformatf("only %0d bank reads during the case frames", reader_reads));
+    check(reader_reads >= 10 * 1000, $sformatf("only %0d bank reads during the case frames", reader_reads));
 
     // every frame has run, so a further start finds none
     pulse_frame_start();
@@ -1752,7 +1776,7 @@ module seaspray_tb;
     expect_events(5'(1 << START_DISCARDED), "frame_start with no frame left");
 
     check_pupil_rows(0, 64, "after the cases");
-    require_frames(9);
+    require_frames(10);
   endtask
 
   // ---------------------------------------------------------------------------
