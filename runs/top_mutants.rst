@@ -372,3 +372,146 @@ uses the same loop of constant offsets. Yosys proved the wrapper equal to the on
 with the variable offset (``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct``,
 with the SRAM as a black box): 739 of 739 ``$equiv`` cells proven. A copy that puts
 each word at the mirrored offset left 128 cells unproven and failed.
+
+Draw on the pipelined RTL
+-------------------------
+
+With the bank wrappers holding the bridge's word, the draw at f2b163b failed the
+all-logic bar by one mutant (25 of 30 against 85%). Of its seven survivors four are
+the ones argued above under new numbers (1 is 0, 13 is 11, 27 is 25 and 99 is 97).
+The lines they change are as described there. Mutant 1 now moves a workload frame
+from 39,054 to 39,090 cycles and ITERATION_CYCLES from 3,921 to 3,925 (our rerun on
+the flat netlist of that draw), still inside the budget. Three survivors were new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 21
+     - rtl/seaspray_bank_ram.sv:48, bit 16 of ``bridge_word_data`` in bank 12 stuck at 0
+     - caught in ``traffic`` by complemented software words
+   * - 97
+     - rtl/seaspray_slope_reader.sv:202, the load condition of ``access_high`` stuck at 1
+     - caught in ``cases`` by a frame whose end is held back
+   * - 23
+     - rtl/seaspray_sequencer.sv:604, the reset of ``est_row_last`` lost
+     - survives, no change at the ports (argued below)
+
+**Bridge word per bank (21).** Each wrapper now registers its own copy of the
+bridge's write word, so a stuck bit shows only through writes to that bank. The
+software words are ``{bank, row, word, 8'h5a}``, and bank 12's row (240) has bit 16
+clear. The traffic run now writes the complement of every software word in all 16
+banks and 4 word positions, reads each back, and then writes and reads the words
+themselves. Every data bit of every copy is then seen at 0 and at 1, on the write
+and on the read path. On the flat netlist of f2b163b::
+
+    BENCH FAIL traffic at cycle 117540: bank 12 row 240 word 0 reads f30effa5 (OKAY), expected f30fffa5
+
+The rows lie above the 192 rows of a frame, and the later checks of the run still
+find the software words, so nothing is restored.
+
+**Reader at a frame's end (97).** The reader registers a beat's ``address_high``
+(which of its 13 slopes lie in the second of the two words read) into
+``access_high``. The mutant loads it in every cycle, so during a stall the held beat
+takes the high mask of the beat behind it. That matters only when the frame is
+short and the held beat straddles its last written word, because ``high`` then
+chooses between a written slope and zero. The interface requires an unchanged
+result for a bank read during a frame, and the plan requires zero for unwritten
+words, so the fault is visible at the ports.
+
+The random bank reads of the cases run hit such a beat only by chance. In the
+small frame three beats qualify (slope 4,016 at places 12, 6 and 1), and a read
+stalls one cycle in about 30. We tried aiming reads at them, but a bank read's
+stall comes 15 to 35 cycles after its address phase, depending on where the
+slave's status polls stand, so the aim would have rested on constants of the
+crossing and the schedule.
+
+The reader itself stalls when a beat needs a word that the ingress has not
+written. If the frame's last word is held back, and the first beat that needs it
+also reaches into the next word, the reader holds exactly such a beat until the
+frame ends, however long that takes. In the workload image, sensor 1 in layer 0
+has the shift (4, 3), and the first beat that needs word 126 is that of slopes
+2,028 to 2,036 (y row 0), which ends in word 127. The cases run now sends a frame
+of zero slopes with ``slope_last`` on beat 507, the end of word 126. It starts the
+frame once beats 0 to 503 have gone, waits 3,000 cycles and then sends beats 504
+to 507. Half 0 still holds
+saturate frame 0, whose slopes 2,032 to 2,035 reach six pupil points of layer 0
+through sensor 1's weight. The expected estimate is zero throughout (b is zero,
+so every step is 0/0), and EVENTS must show SLOPE_LAST_EARLY alone. The mutant
+gives::
+
+    BENCH FAIL cases at cycle 428460: frame zero slopes with a held end: 238 beats differ (0 with unknown bits), the first is beat 13 (row 3 of banks 4 to 7), ffffe7ffff05000000000000, expected 000000000000000000000000
+
+We found the beat with a short script that walks the reader's beat order for each
+possible last word and keeps the stale slopes that reach pupil points in the
+beat's own columns. In the workload image only last words 126, 295 and 464 give
+a first beat that straddles into the unwritten word with slopes that the mutant
+would take, and only at 126 are those slopes nonzero in saturate frame 0. The bench
+cannot see that the reader really waits on that beat, so a change of the pass
+order, of the workload's layer-0 shifts or of the saturate frames would leave the
+frame passing without catching the mutant. A copy of the reader with the mutation
+written by hand fails the same way in our own build of the RTL.
+
+**Reset of est_row_last (23).** The named net is the hub reset, which Yosys files
+under another instance's port. The mutant keeps ``est_row_last`` out of the
+sequencer's reset, while ``est_capture``, ``row_last_1`` and the rest of its stage
+are still reset under the same ``!stall`` condition. The two designs differ only
+after an edge E with ``rst_n`` low and ``stall`` low, where the original clears
+``est_row_last`` and the mutant loads ``row_last_1``, which E clears. At the next
+edge with ``stall`` low, E1, both load ``row_last_1``, which is still zero, so
+``est_row_last`` agrees again from E1 on. Its only reader is ``capture_last`` in
+the estimate output, which the same reset clears and which otherwise loads it on
+every edge. So ``capture_last`` can differ only up to E1 + 1, and ``take_last``
+only up to E1 + 2. ``take_last`` is read only on an edge with ``take``, which needs
+``capture_seen`` and, two edges before it, ``est_capture``. E cleared
+``capture_0``, ``capture_1`` and ``est_capture``, and each moves only on an edge with
+``stall`` low, so ``est_capture`` is zero until the third such edge after E at the
+earliest, and ``take`` rises two edges later, after ``take_last`` agrees again.
+This holds for a reset of any length and from any state, so no output changes in
+any cycle. The draw's proof did not finish it in its time limit.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - f2b163b
+     - 5880230
+   * - all-logic draw (bar 85%)
+     - 25 of 30 caught (83.3%), 3 replaced as proved equivalent
+     - 26 of 30 caught (86.7%), 3 replaced as proved equivalent
+   * - control draw (bar 70%)
+     - 18 of 20 caught (90%)
+     - 19 of 20 caught (95%)
+   * - survivors
+     - 1, 13, 21, 23, 27 and 97, 99
+     - 1, 13, 23, 27 and 99
+   * - bench on the RTL
+     - 8 of 8 items, 18 frames compared
+     - 8 of 8 items, 19 frames compared
+   * - simulated time of cases and traffic
+     - 516 and 205 us
+     - 560 and 209 us
+   * - bench runs in Verilator (cases, recovery, traffic, workload)
+     - 14.4, 10.3, 6.5 and 9.4 s (40.6 s)
+     - 14.0, 9.1, 4.9 and 6.8 s (34.8 s)
+   * - mutant check time at -j 4
+     - 802 s
+     - 670 s
+
+The run at 5880230 was ``signoff run signoff/seaspray_top.toml --only
+lock,design,bench,coverage,mutants -j 4`` (coverage passed, 3 of 3). The lock
+check had nothing to compare in that worktree. The wall times depend on the load
+of the machine, which was lower in the second run. By simulated time the bench
+grew by about 4%, one frame of the cases run and 128 bank transfers of the
+traffic run, so the runs still sit near the 40 s aim.
+
+The bench's file list lacked the reset bypass and its two cell models, so the
+four-state runs had stopped at elaboration. With them listed, all four runs pass
+in the four-state simulator (``tools/sim4.sh seaspray_tb tb/seaspray_tb.f
++test=NAME``). The model's self-checks were not rerun, because no case file
+changed. Not run: the gate-level runs and every layout check.
