@@ -38,6 +38,7 @@
       "rtl/seaspray_handshake_response.sv",
       "rtl/seaspray_reduce.sv",
       "rtl/seaspray_reset_pipeline.sv",
+      "rtl/seaspray_reset_bypass.sv",
       "rtl/seaspray_reset_sync.sv",
       "rtl/seaspray_sequencer.sv",
       "rtl/seaspray_slope_ingress.sv",
@@ -47,6 +48,8 @@
       "rtl/seaspray_sync.sv",
       "rtl/seaspray_top.sv",
       "rtl/seaspray_weight_ram.sv",
+      "tb/models/inv_cell.sv",
+      "tb/models/ao22_cell.sv",
       "tb/seaspray_tb.sv"
     ],
     "inc": [],
