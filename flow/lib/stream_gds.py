@@ -1,5 +1,6 @@
 # GDS of a routed DEF with the kit's cell layouts: klayout -zz -r stream_gds.py -rd def=... -rd out=...
 # Optional: -rd tech=LYT -rd lefs="A.lef B.lef" -rd cells="A.gds B.gds" (default the ASAP7 platform's)
+# and -rd lef_macros="NAME NAME", the macros that have no layout and are drawn from their LEF views
 import os
 import re
 import sys
@@ -17,6 +18,7 @@ if globals().get("cells"):
     cell_files = cells.split()
 else:
     cell_files = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("L", "SL", "R")]
+lef_macros = set(globals().get("lef_macros", "").split())
 
 # Layer map, pin and label purposes from the kit's technology file. The LEF paths are
 # given in full, because the file's own ones count from the DEF's folder.
@@ -41,18 +43,29 @@ layout = pya.Layout()
 layout.read(os.path.abspath(globals()["def"]), options)
 top = layout.top_cell()
 
-# Every cell that a LEF names must come from the cell layouts. One that does not would
-# be drawn from its LEF view, or left empty, and the GDS would not be the kit's.
+# Every cell that a LEF names must come from the cell layouts, but for the macros named
+# as drawn from their LEF views. Any other would be drawn from its LEF view, or left
+# empty, and the GDS would not be the kit's.
 macros = set()
 for path in lef_files:
     with open(path) as handle:
         macros.update(re.findall(r"^MACRO\s+(\S+)", handle.read(), re.MULTILINE))
 known = {cell.name for library in libraries for cell in library.each_cell()}
 used = {layout.cell(index).name for index in top.each_child_cell()}
-missing = sorted(name for name in used & macros if name not in known or layout.cell(name).is_empty())
+missing = sorted(name for name in used & macros - lef_macros if name not in known or layout.cell(name).is_empty())
 if missing:
     print(f"ERROR: {len(missing)} cells have no layout of their own, first {missing[:5]}")
     sys.exit(1)
+unknown = sorted(lef_macros - macros)
+if unknown:
+    print(f"ERROR: macros to draw from LEF views are in no LEF: {unknown}")
+    sys.exit(1)
+blank = sorted(name for name in used & lef_macros if layout.cell(name).is_empty())
+if blank:
+    print(f"ERROR: LEF views of {blank} left empty cells")
+    sys.exit(1)
+for name in sorted(used & lef_macros):
+    print(f"{name}: drawn from its LEF view")
 
 layout.write(out)
 print(f"wrote {out}: top {top.name}, {top.child_instances()} instances of {len(used & macros)} kit cells")
