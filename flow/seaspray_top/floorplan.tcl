@@ -115,10 +115,10 @@ foreach slot $band_slots {
   if {$previous_band_edge eq "south"} { set flip [expr {!$flip}] }
   set name [format %02d $band]
   place_macro -macro_name u_bank_$name.u_macro -location [list [snap $x] [snap_row [expr {$y + ($slot_height - $bank_height) / 2}]]] \
-    -orientation [expr {$flip ? "R180" : "MY"}] -exact
+    -orientation [expr {$flip ? "R180" : "MY"}]
   set tile_x [expr {$x + $bank_width + $bank_gap}]
   place_macro -macro_name u_tile_$name -location [list [snap_up $tile_x] [snap_row $y]] \
-    -orientation [expr {$flip ? "MX" : "R0"}] -exact
+    -orientation [expr {$flip ? "MX" : "R0"}]
   lappend bank_regions u_bank_$name [list $x $y $tile_x [expr {$y + $slot_height}]]
   lappend control_pins [expr {$tile_x + $tile_width}] [expr {$y + $slot_height / 2}]
   set tile_centre_x [expr {$tile_centre_x + ($tile_x + $tile_width / 2) / 16}]
@@ -132,9 +132,9 @@ foreach slot $slope_slots {
   lassign $slot row column
   set x [slot_x $column]
   set y [snap_row [lindex $row_y $row]]
-  place_macro -macro_name u_slope_[expr {2 * $half}].u_macro -location [list [snap $x] $y] -orientation MY -exact
+  place_macro -macro_name u_slope_[expr {2 * $half}].u_macro -location [list [snap $x] $y] -orientation MY
   place_macro -macro_name u_slope_[expr {2 * $half + 1}].u_macro \
-    -location [list [snap_up [expr {$x + $slot_width - $slope_width}]] $y] -orientation R0 -exact
+    -location [list [snap_up [expr {$x + $slot_width - $slope_width}]] $y] -orientation R0
   incr half
 }
 
@@ -156,7 +156,7 @@ lassign $best hub_reach hub_x hub_y
 set hub [list [expr {$hub_x - 60}] [expr {$hub_y - 60}] [expr {$hub_x + 60}] [expr {$hub_y + 60}]]
 set weights_x [expr {$hub_x - $weights_width / 2}]
 set weights_y [expr {$hub_y - $weights_height / 2}]
-place_macro -macro_name u_weights.u_macro -location [list [snap $weights_x] [snap_row $weights_y]] -orientation R0 -exact
+place_macro -macro_name u_weights.u_macro -location [list [snap $weights_x] [snap_row $weights_y]] -orientation R0
 
 # Every macro keeps a channel's clearance from the keep-out.
 foreach inst [$top getInsts] {
