@@ -17,7 +17,8 @@ TOP_SYNTH = build/synth/seaspray_top
 .PHONY: all tile top FORCE
 .PHONY: synth-tile floorplan-tile pdn-tile place-tile cts-tile groute-tile route-tile eco-tile final-tile views-tile
 .PHONY: picture-tile route-picture-tile check-tile signoff-tile
-.PHONY: synth-top floorplan-top pdn-top place-top route-trial-top cts-top check-clock-top route-trial-cts-top eco-top picture-top check-top
+.PHONY: synth-top floorplan-top pdn-top place-top route-trial-top cts-top check-clock-top route-trial-cts-top
+.PHONY: groute-top route-top eco-top final-top picture-top route-picture-top check-top
 .PHONY: early-tile early-top ci-layout ci-equivalence
 
 all: tile top
@@ -163,15 +164,48 @@ route-trial-cts-top: $(TOP)/reports/cts_groute_broadcast.txt
 $(TOP)/reports/cts_groute_broadcast.txt: $(TOP)/cts.odb flow/seaspray_top/route_trial.tcl
 	$(call layout_with,STAGE=cts,flow/seaspray_top/route_trial.tcl,$(TOP)/cts_groute.log)
 
+groute-top: $(TOP)/groute.odb
+$(TOP)/groute.stamp: $(TOP)/cts.odb FORCE
+	@$(STAMP) $@ $(TOP)/cts.def $(TOP_SETUP) flow/seaspray_top/broadcast.tcl flow/seaspray_top/routing.tcl flow/seaspray_top/groute.tcl
+$(TOP)/groute.odb: $(TOP)/groute.stamp
+	$(call layout,flow/seaspray_top/groute.tcl,$(TOP)/groute.log)
+
+route-top: $(TOP)/route.odb
+$(TOP)/route.stamp: $(TOP)/groute.odb FORCE
+	@$(STAMP) $@ $(TOP)/groute.def $(TOP_SETUP) flow/seaspray_top/broadcast.tcl flow/seaspray_top/routing.tcl flow/seaspray_top/route.tcl
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(call layout,flow/seaspray_top/route.tcl,$(TOP)/route.log)
+
+# Timing ECO on the routed top
 eco-top: $(TOP)/eco.odb
-$(TOP)/eco.stamp: $(TOP)/cts.odb FORCE
-	@$(STAMP) $@ $(TOP)/cts.def $(TOP_SETUP) flow/lib/eco.tcl flow/seaspray_top/eco.tcl
+$(TOP)/eco.stamp: $(TOP)/route.odb FORCE
+	@$(STAMP) $@ $(TOP)/route.def $(TOP_SETUP) flow/seaspray_top/broadcast.tcl flow/seaspray_top/routing.tcl flow/seaspray_top/eco.tcl
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(call layout,flow/seaspray_top/eco.tcl,$(TOP)/eco.log)
+
+# Database, DEF, netlist, parasitics and GDS for sign-off. The GDS takes the tile's own,
+# and draws the SRAMs from their LEF views, since the kit has no layouts of them.
+TOP_MACROS = fakeram_256x128 fakeram7_256x256 fakeregfile_128x64
+TOP_GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(TOP_MACROS),$(PLATFORM)/lef/$(macro).lef) $(TILE)/views/seaspray_tile.lef
+TOP_GDS_CELLS = $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TILE)/final.gds
+final-top: $(TOP)/final.gds
+$(TOP)/final.stamp: $(TOP)/eco.odb $(TILE)/final.gds FORCE
+	@$(STAMP) $@ $(TOP)/eco.def $(TILE)/final.def $(TOP_SETUP) flow/seaspray_top/broadcast.tcl flow/seaspray_top/final.tcl flow/lib/stream_gds.py
+$(TOP)/final.gds: $(TOP)/final.stamp
+	$(call layout,flow/seaspray_top/final.tcl,$(TOP)/final.log)
+	$(STAGE_TIME) -o $(TOP)/gds.log klayout -zz -r flow/lib/stream_gds.py -rd def=$(TOP)/final.def -rd out=$@ \
+	  -rd lefs="$(TOP_GDS_LEFS)" -rd cells="$(TOP_GDS_CELLS)" -rd lef_macros="$(TOP_MACROS)" > $(TOP)/gds.log 2>&1 \
+	  || { tail -5 $(TOP)/gds.log; rm -f $@; exit 1; }
+$(TOP)/final.odb $(TOP)/final.def: $(TOP)/final.gds ;
 
 picture-top: runs/seaspray_top_place.png
 runs/seaspray_top_place.png: $(TOP)/place.odb flow/checks/picture.tcl
 	BLOCK=seaspray_top STAGE=place IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/checks/picture.tcl > $(TOP)/picture.log 2>&1
+
+route-picture-top: runs/seaspray_top_final.png
+runs/seaspray_top_final.png: $(TOP)/final.gds flow/checks/picture.tcl
+	BLOCK=seaspray_top STAGE=final RESOLUTION=1.0 IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/checks/picture.tcl > $(TOP)/picture_final.log 2>&1
 
 check-top:
 	BLOCK=seaspray_top openroad -no_init -exit flow/checks/check_layout.tcl
