@@ -36,22 +36,19 @@ set handle [open $reports/eco_before.txt a]
 puts $handle "limit_violations [dict get $misses limits]"
 close $handle
 
-# Repair, only where something misses
+# Repair of setup and hold, only where they miss
 # Cells are resized and buffered in place, then the router redoes the nets they touched.
 # The planned trees stay as they are, since their cells and nets are dont_touch.
+# Limit misses are reported and not repaired here: on this routed top repair_design
+# buffered 9,123 nets for 48 limit misses, and the router's violations went from 3,030
+# to 6,156.
 set eco_hold_margin 10
-set eco_slew_margin 10
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set repaired 0
-if {[dict get $misses setup] || [dict get $misses hold] || [dict get $misses limits] > 0} {
+if {[dict get $misses setup] || [dict get $misses hold]} {
   set repaired 1
   remove_fillers
   global_route -start_incremental
-  if {[dict get $misses limits] > 0} {
-    unset_case_analysis [get_ports $test_ports]
-    repair_design -slew_margin $eco_slew_margin
-    set_case_analysis 0 [get_ports $test_ports]
-  }
   if {[dict get $misses setup]} { repair_timing -setup }
   if {[dict get $misses hold]} { repair_timing -hold -hold_margin $eco_hold_margin }
   detailed_placement
