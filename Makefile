@@ -230,7 +230,7 @@ SIM_RTL = rtl
 CHECKS = build/checks
 reset-x:
 	mkdir -p $(CHECKS)
-	tools/simulate.sh rtl reset_x_tb $(CHECKS)/reset_x.log $(SIM_RTL)/seaspray_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard $(SIM_RTL)/*.sv))) $(SIM_RTL)/macros/*.sv tb/models/icg_cell.sv tb/reset_x_tb.sv
+	tools/simulate.sh rtl reset_x_tb $(CHECKS)/reset_x.log $(SIM_RTL)/seaspray_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard $(SIM_RTL)/*.sv))) $(SIM_RTL)/macros/*.sv tb/models/icg_cell.sv tb/models/inv_cell.sv tb/models/ao22_cell.sv tb/reset_x_tb.sv
 	grep -v "^ *$$" $(CHECKS)/reset_x.log | tail -11
 	grep -q "^RESET X PASS" $(CHECKS)/reset_x.log
 
