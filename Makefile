@@ -205,7 +205,7 @@ runs/seaspray_top_place.png: $(TOP)/place.odb flow/checks/picture.tcl
 
 route-picture-top: runs/seaspray_top_final.png
 runs/seaspray_top_final.png: $(TOP)/final.gds flow/checks/picture.tcl
-	BLOCK=seaspray_top STAGE=final RESOLUTION=1.0 IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/checks/picture.tcl > $(TOP)/picture_final.log 2>&1
+	BLOCK=seaspray_top STAGE=final RESOLUTION=2.0 IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/checks/picture.tcl > $(TOP)/picture_final.log 2>&1
 
 check-top:
 	BLOCK=seaspray_top openroad -no_init -exit flow/checks/check_layout.tcl
