@@ -18,3 +18,6 @@ tile_3,clock tree,19.2,0,9.9,,not routed,10066
 tile_3,global route,12.3,0,10.1,0,not routed,10173
 tile_3,detailed route,9.9,0,7.9,0,0,10173
 tile_3,sign-off,23.3,0,8.1,0,0,10117
+top_7 global route,global route,-7.7,-11.8,9.9,0,not routed,296708
+top_7 route,detailed route,-27.4,-285.9,2.1,0,3030,
+top_7,routed ECO and final,0.1,0.0,2.1,0,2329,296708
