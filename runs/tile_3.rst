@@ -194,3 +194,13 @@ Not judged or left out
 - The ECO acts only below 0 ps of setup, 5 ps of hold or on a limit miss, and on the final layout it acted only on the test enable. Its timing repair was tried once with a 10 ps hold floor in a scratch run, where it added 783 hold buffers and routed with no marker. That layout was not kept.
 - The GDS stream refuses a cell that has no layout of its own. Run with only the LVT cell layouts, it stopped as it should: ``ERROR: 72 cells have no layout of their own, first ['AND2x2_ASAP7_75t_SL', ...]``.
 - Every run here used four threads. Two runs of the whole flow at four threads gave the same figures, but a run at eight threads was not compared.
+
+Gate-level item after the fix
+-----------------------------
+
+The assertion that failed here fired before any reset: from a random start, the synchronized reset of the handshake can begin high, so ``disable iff`` did not hold it off at the first edge. Every assertion of the RTL now waits until its module's reset has been seen once (simulation only, commit 3a57f0b). The tile's bench list also gained the reset bypass and its two kit cells, whose models the gate-level build had lacked after the top's pipelining. ``signoff run signoff/seaspray_tile.toml --only lock,design,gatesim -j 6`` at commit b895087 (50 minutes) then passed all 8 runs on the synthesized and the routed tile, from all four starts, and failed only on the pending row that still listed the item, which is now removed::
+
+    FAIL  gatesim      8 of 9 items passed, 3035 s
+            fail pending/*: nothing fails under the pending row seaspray_tile:gatesim: remove the row
+
+The tile has not had a whole sign-off run since, so its verdict in this record stays OPEN.
