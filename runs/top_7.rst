@@ -87,6 +87,43 @@ The broadcast paths at the final layout (``reports/final_broadcast.txt``) meet b
 
 The GDS (``build/seaspray_top/final.gds``, 1.08 GB, 12.1 million instances in the top cell with the vias, 9.7 million fillers) takes the kit's cell layouts and the tile's own GDS, and draws the three SRAM macros from their LEF files (outline, pins and labels), which the script has to be told by name. Without that list it fails on the three SRAMs, without the tile's GDS it fails on ``seaspray_tile``, and naming the tile as a LEF macro fails too. The tile's GDS written by the changed script compares equal to the old one. The picture is ``runs/seaspray_top_final.png`` at 2 um a pixel.
 
+Sign-off, partial
+-----------------
+
+``signoff run signoff/seaspray_top.toml --only slack,electrical --out build/signoff/top_quick -j 4`` started on the final DEF and GDS at 17:33 and had not ended at 18:22, the last look before this record, with the functional slow corner still running. Its flat timing (the tiles by their own netlists and parasitics) had finished five of the six mode and corner runs, and hold misses in every one of them, which our own timing on the tiles' models does not show:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Slew misses
+   * - func, TT
+     - +586.5
+     - -39.6
+     - 21
+   * - func, FF
+     - +667.9
+     - -45.3
+     - 16
+   * - shift, SS
+     - +89.0
+     - -39.8
+     - 46
+   * - shift, FF
+     - +437.6
+     - -45.3
+     - 16
+
+::
+
+    Startpoint: u_tile_09 (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_bank_09.u_macro (rising edge-triggered flip-flop clocked by clk)
+                                           -0.0453   slack (VIOLATED)
+
+The worst hold paths run from a tile into its own bank's SRAM (``u_tile_09`` to ``u_bank_09``, ``u_tile_06`` to ``u_bank_06``). The items' verdicts were not out at the last look.
+
 Not checked
 -----------
 
