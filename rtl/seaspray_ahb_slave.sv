@@ -247,10 +247,15 @@ module seaspray_ahb_slave
   // The internal reset ends three cycles after hresetn, so a transfer that the
   // master starts in that tail is taken into FIRST and held there for up to three
   // reset cycles. A master in reset drives IDLE, so only such a transfer can be in
-  // FIRST while we are in reset. The limit also clears FIRST after power-up.
+  // FIRST while we are in reset. While hresetn itself is low no transfer can be
+  // pending, so the state is cleared from the port: that sets it from a known input
+  // after power-up, where the held state would otherwise depend only on itself.
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
-      if (state == FIRST && tail_count != 2'd3) begin
+      if (!hresetn) begin
+        state <= NONE;
+        tail_count <= '0;
+      end else if (state == FIRST && tail_count != 2'd3) begin
         tail_count <= tail_count + 2'd1;
       end else begin
         state <= (hready && hsel && htrans[1]) ? FIRST : NONE;
