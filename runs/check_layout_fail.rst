@@ -27,3 +27,11 @@ The scan enable item was added later. It walks forward from the ``scan_en`` port
     10 passed, 1 failed
 
 It exited with 1, and passes on the placed tile (11 items) and the placed top (20 items) at commit c129636's flow.
+
+The net name item was added after the sign-off command's flat timing of run top_7 warned on 1,001 lines of the top's SPEF (``pin clock_root:20 not found``) and timed the planned clock trunk with pin loads only. The planned trees named each new net after the buffer that drives it, and a reader that meets ``NAME:NODE`` may take it for the pin of an instance of that name, so those nets lost their parasitics. The item fails when any net has an instance's name. On the routed top of run top_7::
+
+    BLOCK=seaspray_top DEF=.../top_7/final.def openroad -no_init -exit flow/checks/check_layout.tcl
+
+    FAIL net_names: 1989 nets named as instances, first broadcast_rhs_axis_local_0 broadcast_rhs_axis_local_1 broadcast_rhs_block_0_local_0 broadcast_rhs_block_0_local_1
+
+On that old layout the chain item failed as well (``chain 3 mixes {} clk``), because its clock trace is written for a placement and stops in the routed clock tree's pads. The trees now name their nets ``clock_net_LABEL`` and ``LABEL_near_N``, and the top placed by run top_8 passes all 21 items.

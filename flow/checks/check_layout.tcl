@@ -141,6 +141,15 @@ foreach net [$top getNets] {
 }
 check routing_layers [expr {[llength $high] == 0}] "[llength $high] shapes too high, first [lrange $high 0 3]"
 
+# Net names apart from instance names
+# A parasitics file names a net's nodes NET:N and an instance's pins INST:PIN, so a net
+# that shares its name with an instance can lose its parasitics in another reader.
+set clashes {}
+foreach net [$top getNets] {
+  if {[$top findInst [$net getName]] ne "NULL"} { lappend clashes [$net getName] }
+}
+check net_names [expr {[llength $clashes] == 0}] "[llength $clashes] nets named as instances, first [lrange $clashes 0 3]"
+
 # Scan chains
 # The next element of a chain is the SI (or a block's scan_in) pin that a net reaches
 # directly or through the buffers and inverters that repair put into its tree.

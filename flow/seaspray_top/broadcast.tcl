@@ -323,7 +323,7 @@ proc isolate_tree_source {label roots master inverter} {
       set inst [odb::dbInst_create $top [[ord::get_db] findMaster $master] broadcast_${label}_local_[llength $kept]]
       $inst setLocation [$box xMin] [$box yMin]
       $inst setPlacementStatus PLACED
-      set local [odb::dbNet_create $top [$inst getName]]
+      set local [odb::dbNet_create $top ${label}_near_[llength $kept]]
       [$inst findITerm Y] connect $local
       foreach iterm $others {
         $iterm disconnect

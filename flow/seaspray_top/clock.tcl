@@ -1,6 +1,7 @@
 # Planned clock tree of clk: trunk from the south edge, H-trees to the tiles, register groups
 
-# A clock buffer at a point, named clock_LABEL, driving a new net clock_LABEL. A point
+# A clock buffer at a point, named clock_LABEL, driving a new net clock_net_LABEL. Net and
+# instance names differ, since a parasitics reader may take NAME:NODE for a pin. A point
 # inside a unit region joins that region's group, since the detailed placer keeps other
 # cells out of the regions.
 proc clock_buffer {label master x y input} {
@@ -11,7 +12,7 @@ proc clock_buffer {label master x y input} {
   $inst setLocation $dbu_x $dbu_y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $top clock_$label]
+  set output [odb::dbNet_create $top clock_net_$label]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   foreach region [$top getRegions] {
@@ -288,7 +289,7 @@ proc pad_before {pin master} {
   $net setDoNotTouch 0
   $inst setDoNotTouch 0
   [$pad findITerm A] connect $net
-  set output [odb::dbNet_create $top $name]
+  set output [odb::dbNet_create $top clock_net_[string range $name 6 end]]
   $output setSigType CLOCK
   [$pad findITerm Y] connect $output
   $iterm disconnect

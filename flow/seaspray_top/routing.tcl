@@ -2,7 +2,8 @@
 
 # The planned trees' layer ranges, given again in each routing session through the
 # router's hook. Broadcast tree nets carry the name of the buffer that drives them, less
-# its broadcast_ prefix. The clock tree's planned nets are those of its trunk, halves,
+# its broadcast_ prefix, and clock nets that of their buffer with clock_net_ for clock_.
+# The clock tree's planned nets are those of its trunk, halves,
 # H-trees, drops and runs to the register roots, kept from repair; the register roots,
 # pads and SRAM buffers were never given the range.
 proc keep_tree_layers {} {
@@ -16,9 +17,9 @@ proc keep_tree_layers {} {
     set inst_name [[$driver getInst] getName]
     if {$inst_name eq "broadcast_$name"} {
       lappend broadcast $name
-    } elseif {$inst_name eq $name && [string match clock_* $name]
-              && ![regexp {^clock_(pad|sram|hclk_sram)_} $name]
-              && (![string match clock_registers_* $name] || [string match *_run_* $name])} {
+    } elseif {[regexp {^clock_net_(.*)$} $name -> label] && $inst_name eq "clock_$label"
+              && ![regexp {^(pad|sram|hclk_sram)_} $label]
+              && (![string match registers_* $label] || [string match *_run_* $label])} {
       lappend clock $name
     }
   }
