@@ -25,3 +25,36 @@ write_timing_model -corner $view_corner -library_name seaspray_tile_$view_corner
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/views/seaspray_tile.lef
 }
+
+# Obstructions end at the outline from M3 up
+# The bloated obstructions reach past the outline by the rails' half width, and from M3
+# up that band lies where the top's wires meet the pins at the south and north edges.
+if {$view_corner eq "slow"} {
+  set lef $build/views/seaspray_tile.lef
+  set handle [open $lef]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set die [[ord::get_db_block] getDieArea]
+  set width [expr {[$die dx] / 1000.0}]
+  set height [expr {[$die dy] / 1000.0}]
+  set clipped 0
+  set in_obs 0
+  set layer ""
+  set output {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+    if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0 }
+    if {$in_obs && [regexp {LAYER\s+(\S+)\s*;} $line -> layer]} {}
+    if {$in_obs && [regexp {^M([3-9])$} $layer]
+        && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> lead x1 y1 x2 y2]} {
+      set box [list [expr {max($x1, 0)}] [expr {max($y1, 0)}] [expr {min($x2, $width)}] [expr {min($y2, $height)}]]
+      if {$box ne [list $x1 $y1 $x2 $y2]} { incr clipped }
+      set line "$lead[join $box { }] ;"
+    }
+    lappend output $line
+  }
+  set handle [open $lef w]
+  puts -nonewline $handle [join $output "\n"]
+  close $handle
+  puts "obstructions clipped to the outline: $clipped"
+}
