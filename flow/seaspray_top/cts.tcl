@@ -87,6 +87,8 @@ repair_timing -hold -hold_margin 10
 estimate_parasitics -placement
 puts "SLVT cells returned to LVT: [cap_slvt_share 0.27]"
 join_all_units
+join_members
+puts "repair buffers freed from the unit groups: [free_repair_buffers]"
 detailed_placement
 check_placement
 

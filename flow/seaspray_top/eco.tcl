@@ -51,6 +51,7 @@ if {[dict get $misses setup] || [dict get $misses hold]} {
   global_route -start_incremental
   if {[dict get $misses setup]} { repair_timing -setup }
   if {[dict get $misses hold]} { repair_timing -hold -hold_margin $eco_hold_margin }
+  puts "repair buffers freed from the unit groups: [free_repair_buffers]"
   detailed_placement
   check_placement
   global_route -end_incremental

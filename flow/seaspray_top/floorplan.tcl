@@ -192,13 +192,17 @@ set wrapper_members 0
 foreach {unit box} $bank_regions {
   incr wrapper_members [unit_region $unit $box [list $unit.*]]
 }
+incr wrapper_members [join_members]
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Pins by interface
-set_io_pin_constraint -pin_names [get_ports slope_*] -region left:*
+# The slope pins keep to the spine's stretch of the west edge, where the way east is open.
+# Spread over the whole edge, their wires crowded the margin strip and the 12 um channel
+# between the stacked slope macros.
+set_io_pin_constraint -pin_names [get_ports slope_*] -region left:[expr {int($spine_y1)}]-[expr {int($spine_y2)}]
 set_io_pin_constraint -pin_names [get_ports est_*] -region right:[expr {int($spine_y1)}]-[expr {int($spine_y2)}]
 set south [get_ports {h* clk rst_n frame_* scan_* test_mode}]
 set_io_pin_constraint -pin_names $south -region bottom:*

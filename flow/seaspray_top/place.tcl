@@ -6,7 +6,35 @@ load_stage $build pdn
 read_constraints $sdc_func
 set_layout_rules
 join_all_units
+join_members
 
+# Estimate copies
+# Each band's estimate copy holds a point on the spine's middle line, midway along the
+# way from its bank wrapper to the estimate staging, so that both of its cycles get half
+# of the way. A point on a macro moves east until it is clear.
+set top [ord::get_db_block]
+set staging [lindex [[$top findRegion estimate] getBoundaries] 0]
+set staging_x [microns_of [$staging xCenter]]
+set spine_y [microns_of [$staging yCenter]]
+set macro_boxes [lmap inst [$top getInsts] { if {![[$inst getMaster] isBlock]} continue; $inst getBBox }]
+set copies [band_flops est_x]
+set width [expr {[llength $copies] / 16}]
+set estimate_copies {}
+for {set band 0} {$band < 16} {incr band} {
+  set wrapper [lindex [[$top findRegion [format u_bank_%02d $band]] getBoundaries] 0]
+  set x [microns_of [$wrapper xCenter]]
+  set rise [expr {abs($spine_y - [microns_of [$wrapper yCenter]])}]
+  set point_x [expr {$x + max(0.0, ($staging_x - $x - $rise) / 2)}]
+  while {[lsearch -exact [lmap box $macro_boxes { expr {[$box xMin] <= round($point_x * 1000) && round($point_x * 1000) <= [$box xMax] && [$box yMin] <= round($spine_y * 1000) && round($spine_y * 1000) <= [$box yMax]} }] 1] >= 0} {
+    set point_x [expr {$point_x + 5.0}]
+  }
+  foreach inst [lrange $copies [expr {$band * $width}] [expr {($band + 1) * $width - 1}]] {
+    $inst setLocation [expr {round($point_x * 1000)}] [expr {round($spine_y * 1000)}]
+    $inst setPlacementStatus FIRM
+    lappend estimate_copies $inst
+  }
+  puts [format "estimate copy of band %d at %.1f %.1f um" $band $point_x $spine_y]
+}
 
 # First placement, for the flops' places
 global_placement -density $place_density
@@ -104,7 +132,9 @@ repair_timing -recover_power 100
 estimate_parasitics -placement
 puts "SLVT cells returned to LVT: [cap_slvt_share 0.27]"
 join_all_units
-foreach inst $tree_buffers { $inst setPlacementStatus PLACED }
+join_members
+puts "repair buffers freed from the unit groups: [free_repair_buffers]"
+foreach inst [concat $tree_buffers $estimate_copies] { $inst setPlacementStatus PLACED }
 detailed_placement
 foreach inst $tree_buffers { $inst setPlacementStatus FIRM }
 improve_placement

@@ -58,6 +58,54 @@ set unit_groups {
   slope {u_ingress.* u_reader.* u_slope_*}
 }
 
+# A band's x copy joins its bank wrapper's region, beside the tile's write data pins,
+# since the tile drives it late in its cycle. The estimate copy after it is placed
+# midway to the estimate staging (place.tcl).
+proc join_members {} {
+  set top [ord::get_db_block]
+  set flops [band_flops band_x]
+  set width [expr {[llength $flops] / 16}]
+  set members 0
+  set bit 0
+  foreach inst $flops {
+    if {[$inst getGroup] eq "NULL"} {
+      [$top findGroup [format u_bank_%02d [expr {$bit / $width}]]] addInst $inst
+      incr members
+    }
+    incr bit
+  }
+  return $members
+}
+
+# Repair's new buffers take their driver's group, and the detailed placer then pulls
+# them into its region, away from the way that they were put on. They leave the groups
+# here, before each legalization. Their names are a word and a number, unlike the units'
+# cells and the planned trees' buffers.
+proc free_repair_buffers {} {
+  set freed 0
+  foreach group [[ord::get_db_block] getGroups] {
+    foreach inst [$group getInsts] {
+      set name [$inst getName]
+      if {[regexp {^[a-z_]+[0-9]+$} $name] && ![regexp {^(broadcast|clock)_} $name]} {
+        $group removeInst $inst
+        incr freed
+      }
+    }
+  }
+  return $freed
+}
+
+# The flops of a band register, in bit order
+proc band_flops {register} {
+  set flops {}
+  set pattern [format {^%s\\?\[(\d+)\\?\]} $register]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName] -> bit]} { lappend flops [list $bit $inst] }
+  }
+  if {[llength $flops] == 0 || [llength $flops] % 16} { error "[llength $flops] flops of $register, not 16 equal bands" }
+  lmap item [lsort -integer -index 0 $flops] { lindex $item 1 }
+}
+
 # Pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
