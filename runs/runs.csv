@@ -21,3 +21,4 @@ tile_3,sign-off,23.3,0,8.1,0,0,10117
 top_7 global route,global route,-7.7,-11.8,9.9,0,not routed,296708
 top_7 route,detailed route,-27.4,-285.9,2.1,0,3030,
 top_7,routed ECO and final,0.1,0.0,2.1,0,2329,296708
+tile_4,sign-off,23.3,0,8.1,0,0,10117

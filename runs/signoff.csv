@@ -1,6 +1,6 @@
 name,figure,value
-seaspray_tile,bench_frame_cycles,39002
-seaspray_tile,bench_iteration_cycles,3917
+seaspray_tile,bench_frame_cycles,39054
+seaspray_tile,bench_iteration_cycles,3921
 seaspray_tile,bench_lanes,4
 seaspray_tile,cell_area_um2,10117
 seaspray_tile,core_area_um2,15294.8
@@ -9,7 +9,7 @@ seaspray_tile,excepted_endpoints,0
 seaspray_tile,exceptions,4
 seaspray_tile,hold_slack_ns,0.008083
 seaspray_tile,period_ns,1
-seaspray_tile,power_mw,25.1917
+seaspray_tile,power_mw,25.5149
 seaspray_tile,setup_slack_ns,0.023314
 seaspray_tile,synth_cells,50410
 seaspray_tile,timed_endpoints,54550
