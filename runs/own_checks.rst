@@ -20,8 +20,8 @@ These are the project's own checks for what the sign-off command does not measur
      - fails on a lost reset of ``est_valid``
    * - ``make reset-x-gates``
      - the same on the placed top and tiles
-     - **fails**: ``hreadyout`` and ``hresp`` stay unknown
-     -
+     - pass since commit b760a98 (placement of run top_8); failed before on ``hreadyout`` and ``hresp``
+     - failed on the placed top of run top_7, below
    * - ``make scan-tile``
      - every chain shifts, right length and inversion
      - pass: 2 chains of 6,763 flops
@@ -107,7 +107,11 @@ The netlist run fails::
     ERROR: tb/reset_x_tb.sv:134: hreadyout unknown in 2500 of 2500 samples, first at sample 0
     ERROR: tb/reset_x_tb.sv:134: hresp unknown in 2488 of 2500 samples, first at sample 12
 
-The cause is the AHB-Lite slave's ``state`` register (``u_ahb.state``). In reset it keeps ``FIRST`` for up to three cycles and otherwise goes to ``NONE``, so its reset value depends on its own value. In a four-state netlist an unknown ``state`` keeps itself unknown, and ``hreadyout`` and ``hresp`` follow it. In the RTL run the ``if`` statement takes its ``else`` arm on an unknown condition, so ``state`` goes to ``NONE`` and the RTL passes. Silicon leaves this tail within four cycles from any power-up value, so the fault lies in what the simulation can show, not in the function. Still, the check cannot pass until ``state`` gets a reset that does not depend on itself, which is an RTL change. It stays listed in signoff/pending (``reset_x_gates``).
+The cause is the AHB-Lite slave's ``state`` register (``u_ahb.state``). In reset it keeps ``FIRST`` for up to three cycles and otherwise goes to ``NONE``, so its reset value depends on its own value. In a four-state netlist an unknown ``state`` keeps itself unknown, and ``hreadyout`` and ``hresp`` follow it. In the RTL run the ``if`` statement takes its ``else`` arm on an unknown condition, so ``state`` goes to ``NONE`` and the RTL passes. Silicon leaves this tail within four cycles from any power-up value, so the fault lies in what the simulation can show, not in the function. Still, the check cannot pass until ``state`` gets a reset that does not depend on itself, which is an RTL change. Commit b760a98 gives it one: while ``hresetn`` itself is low no transfer can be pending, so ``state`` and its tail count are cleared from the port. ``make reset-x-gates`` on the placed top of run top_8 (tiles rebuilt by the same run) then passes, with every judged output known in all 2,500 samples::
+
+    hreadyout known in all 2500 samples
+    hresp known in all 2500 samples
+    RESET X PASS
 
 Scan shift
 ----------
