@@ -85,9 +85,17 @@ lib = { slow = "build/seaspray_tile/views/seaspray_tile_slow.lib", typical = "bu
 # Scan flops and the top's sixteen chains, which take in the tiles' own, are made by the layout flow.
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
 stage = "layout"
-reason = "flops are swapped to SDFHx1 after the floorplan and stitched by location after global placement"
+reason = "flops are swapped to SDFHx1 after the floorplan and stitched by location after global placement; the tiles' chains join the top's chains there, so their scan inputs are rewired"
+
+# The interface decodes haddr[16:0] and ignores the rest, takes every burst as single
+# transfers and ignores protection and lock; htrans[1] alone tells a transfer from IDLE
+# and BUSY.
+[[allow]]
+what = "unread_input"
+names = ["haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]", "hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "doc/interface.rst, AHB-Lite: only haddr[16:0] is decoded, hburst, hprot and hmastlock are ignored, and htrans[1] marks a transfer"
 
 # The tile is its own sign-off level, and its mutants are drawn and proved there
 # (signoff/seaspray_tile.toml), so the top's draw covers the top's own logic.
