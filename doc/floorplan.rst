@@ -123,7 +123,7 @@ Slots
 
 A slot is a bank (16.72 x 84.0 um), a 16 um gap and a tile, 165.07 x 115.56 um in all. The gap holds the bank wrapper's hold register and multiplexers. It is 16 um wide because rows narrower than about 14 um beside a macro get no tap and are dropped, and we want the wrapper's cells next to the bank. The bank is centred on the slot's height and mirrored so that its pins (all on one edge, M4) face the tile: MY beside an upright tile, R180 beside a flipped one.
 
-The four slope macros fill two slots at the west edge, two to a slot, both with their pins facing the slot's middle, where the ingress and the slope wrappers sit. The ingress has a region of its own in the spine's west end above them, beside the slope pins. With all of them in the slots, they spilled into the margin beside the west macros, whose wires could leave only over the macros (run top_8). Between slot columns the channels are 12 um, with no rows, for routing only.
+The four slope macros fill two slots at the west edge, two to a slot, both with their pins facing the slot's middle, where the ingress and the slope wrappers sit. Their region reaches from those slots up to the top of the spine, because in the slots alone they spilled into the margin beside the west macros, whose wires could leave only over the macros (run top_8). Between slot columns the channels are 12 um, with no rows, for routing only.
 
 Outline
 ~~~~~~~

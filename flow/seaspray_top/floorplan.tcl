@@ -186,13 +186,11 @@ proc unit_region {name box patterns} {
 set hub_members [unit_region hub $hub [dict get $unit_groups hub]]
 set estimate_box [list [expr {$width - $margin - 60}] $spine_y1 [expr {$width - $margin}] $spine_y2]
 set estimate_members [unit_region estimate $estimate_box [dict get $unit_groups estimate]]
-# The ingress takes the spine's west end above the slope slots, beside the slope pins.
-# With it, the slots left the slope units too little room: they spilled into the margin
-# beside the west macros, where their wires could leave only over the macros (run top_8).
-set slope_box [list [slot_x 0] [lindex $row_y 0] [expr {[slot_x 0] + $slot_width}] [expr {$spine_y1 - $channel}]]
+# The slope units also take the spine's west end above their slots, since the slots alone
+# left them too little room: they spilled into the margin beside the west macros, where
+# their wires could leave only over the macros (run top_8).
+set slope_box [list [slot_x 0] [lindex $row_y 0] [expr {[slot_x 0] + $slot_width}] $spine_y2]
 set slope_members [unit_region slope $slope_box [dict get $unit_groups slope]]
-set ingress_box [list [slot_x 0] $spine_y1 [expr {[slot_x 0] + $slot_width}] $spine_y2]
-incr slope_members [unit_region ingress $ingress_box [dict get $unit_groups ingress]]
 set wrapper_members 0
 foreach {unit box} $bank_regions {
   incr wrapper_members [unit_region $unit $box [list $unit.*]]

@@ -55,8 +55,7 @@ set previous_band_edge north
 set unit_groups {
   hub {u_sequencer.* u_broadcast.* u_step.* u_weights.* u_reader.rhs_* u_bridge.*}
   estimate {u_estimate.*}
-  ingress {u_ingress.*}
-  slope {u_reader.* u_slope_*}
+  slope {u_ingress.* u_reader.* u_slope_*}
 }
 
 # A band's x copy joins its bank wrapper's region, beside the tile's write data pins,
