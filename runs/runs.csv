@@ -22,3 +22,8 @@ top_7 global route,global route,-7.7,-11.8,9.9,0,not routed,296708
 top_7 route,detailed route,-27.4,-285.9,2.1,0,3030,
 top_7,routed ECO and final,0.1,0.0,2.1,0,2329,296708
 tile_4,sign-off,23.3,0,8.1,0,0,10117
+top_8,placement,-186.9,-963.0,-8.4,,not routed,293535
+top_8,clock tree,-126.0,-6282.5,-0.9,,not routed,295399
+top_8 global route,global route,-37.5,-37.5,-1.2,0,not routed,296257
+top_8 route,detailed route,-5.8,-23.4,-1.0,0,11,
+top_8,routed ECO and final,-1.4,-3.7,9.4,0,17,296643
