@@ -213,6 +213,43 @@ check-top:
 early-top:
 	signoff run signoff/seaspray_top.toml --early $(TOP)/place.def
 
+# Flat timing of the routed top with every tile by its own netlist and parasitics, one
+# session for each mode and corner, then a one-page summary. In a SPEF path % stands for
+# the corner. A session takes about 16 min and 15 GB, so FLAT_JOBS (at most 4) is kept
+# at what the machine's free memory allows.
+.PHONY: flat-timing-top
+FLAT = $(TOP)/flat
+FLAT_TOP_NETLIST = $(TOP)/final.v
+FLAT_TOP_SPEF = $(TOP)/final_%.spef
+FLAT_TOP_DEF = $(TOP)/final.def
+FLAT_TILE_NETLIST = $(TILE)/final.v
+FLAT_TILE_SPEF = $(TILE)/final_%.spef
+FLAT_TILE_DEF = $(TILE)/final.def
+FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
+FLAT_REPORTS = $(foreach session,$(FLAT_SESSIONS),$(TOP)/reports/flat_$(session).txt)
+FLAT_JOBS = 1
+# Fillers and taps have no timing view and no connection, so they leave the netlists.
+FLAT_PHYSICAL = '^ *(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]* [^ ]+ \(\);$$'
+
+flat-timing-top:
+	mkdir -p $(FLAT) $(TOP)/reports
+	rm -f $(TOP)/reports/flat_*.txt
+	LC_ALL=C grep -v -E $(FLAT_PHYSICAL) $(FLAT_TOP_NETLIST) > $(FLAT)/seaspray_top.v
+	LC_ALL=C grep -v -E $(FLAT_PHYSICAL) $(FLAT_TILE_NETLIST) > $(FLAT)/seaspray_tile.v
+	python3 flow/checks/def_routes.py $(FLAT_TOP_DEF) $(FLAT)/routes.txt --block seaspray_tile=$(FLAT_TILE_DEF)
+	$(MAKE) -k -j $(FLAT_JOBS) $(FLAT_REPORTS)
+	python3 flow/checks/flat_summary.py $(TOP)/reports/flat_summary.txt $(FLAT_REPORTS)
+
+$(TOP)/reports/flat_%.txt: FORCE
+	env FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_THREADS=1 \
+	  FLAT_TOP_NETLIST=$(FLAT)/seaspray_top.v FLAT_TILE_NETLIST=$(FLAT)/seaspray_tile.v FLAT_ROUTES=$(FLAT)/routes.txt \
+	  FLAT_TOP_SPEF=$(subst %,$(word 2,$(subst _, ,$*)),$(FLAT_TOP_SPEF)) \
+	  FLAT_TILE_SPEF=$(subst %,$(word 2,$(subst _, ,$*)),$(FLAT_TILE_SPEF)) FLAT_REPORT=$@ \
+	  /usr/bin/time -o $(FLAT)/$*.log -a -f "session wall %e s, peak %M kB" \
+	  sta -no_init -no_splash -exit flow/checks/flat_timing.tcl > $(FLAT)/$*.log 2>&1 \
+	  || { grep -h "^Error\|^flat timing" $(FLAT)/$*.log | tail -5; tail -1 $(FLAT)/$*.log; rm -f $@; exit 1; }
+	tail -2 $(FLAT)/$*.log
+
 # Own checks
 .PHONY: slvt-tile slvt-top reset-x reset-x-gates scan-tile scan-top own-checks
 own-checks: slvt-tile slvt-top reset-x reset-x-gates scan-tile scan-top
