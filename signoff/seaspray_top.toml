@@ -102,3 +102,32 @@ reason = "doc/interface.rst, AHB-Lite: only haddr[16:0] is decoded, hburst, hpro
 [[mutants.keep]]
 module = "seaspray_tile"
 reason = "hardened level with its own mutant draw; proving the top with sixteen flattened tiles took over 40 GB"
+
+# Crossings between clk and hclk, and the two reset ports
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.grant_request", "u_ahb.u_channel.request", "u_control.compute_ready", "u_control.u_channel.acknowledge"]
+reason = "levels of the four-phase access handshake, the write grant and the compute side's ready flag, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_channel.command"]
+to = ["u_control.u_channel.start_command"]
+reason = "the command word is held from before the request rises until the acknowledge returns, and is taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_channel.response"]
+to = ["u_ahb.u_channel.response"]
+reason = "the response word is held from before the acknowledge rises until the request falls, and is taken on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_reset_sync.first"]
+reason = "the compute reset enters its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "AHB-Lite's HRESETn is asserted asynchronously and released on a rising edge of hclk; besides its synchronizer, the slave reads the port as a qualifier, whose release is timed by the port's budget and whose assertion finds the bus master already in reset"
