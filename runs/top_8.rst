@@ -89,3 +89,54 @@ Sign-off
 --------
 
 A first whole run on the layout before the grid fix stopped by hand after 20 minutes, when the fixed layout was ready. It had failed three items that the configuration had to answer: ``structure`` on 24 unread AHB-Lite inputs (``haddr[31:17]``, ``hburst``, ``hprot``, ``hmastlock``, ``htrans[0]``, which the interface ignores), ``equiv`` and ``rtl`` on the tiles' scan inputs, which scan stitching rewires (now listed under ``[[inserted]]``), and ``rtl`` on three registers left undecided beside those differences. The bench passed (43 s for the four runs), as did coverage and the gate-level item (8 of 8).
+
+The whole run on the layout above (``signoff run signoff/seaspray_top.toml --out build/signoff/top -j 6 --record``, commit c2c1db2, started at 22:56) had not ended when this record was written, 95 minutes in. Its items so far:
+
+::
+
+    PASS  size         2 of 2 items passed, 206 s
+    PASS  design       14 of 14 items passed, 213 s
+    PASS  structure    7 of 7 items passed, 222 s
+    PASS  bench        8 of 8 items passed, 406 s
+    PASS  coverage     3 of 3 items passed, 526 s
+    PASS  gatesim      8 of 8 items passed, 858 s
+    PASS  mutants      3 of 3 items passed, 1132 s
+    PASS  placement    4 of 4 items passed, 1311 s
+    PASS  grid         7 of 7 items passed, 4504 s
+    FAIL  crossings    1 of 2 items passed, 4616 s
+            fail unlisted/func: 418 crossings with no [[crossing]] entry: hresetn (asynchronous) to u_ahb.weight_wmask[9] (hclk), rst_n (asynchronous) to u_reset.u_reset_sync.first (clk), ...
+
+The configuration had no crossing entries yet. They are added after this run (the access handshake's synchronizers and held words, both reset ports), so the next run judges them.
+
+Its flat timing had finished four of the six mode and corner sessions. Their reports (``timing/MODE/CORNER``) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, clk (ps)
+     - Hold (ps)
+     - Slew misses
+   * - func, SS
+     - -9.0
+     - +17.3
+     - 12
+   * - func, FF
+     - met
+     - +6.0
+     - 5
+   * - shift, FF
+     - met
+     - +6.0
+     - 5
+   * - shift, TT
+     - met
+     - +13.4
+     - 5
+
+The hold miss of top_7 is gone: the worst hold path at FF now runs inside the hub (``u_step.u_reduce.input_sum`` to ``u_reader.rhs_data``), and the tiles into their banks' SRAMs meet. The reader took every net's parasitics, with no warning against the SPEF. Setup misses by 9.0 ps at SS on three paths from the weight memory into the tap broadcast's stencil add (``u_weights.u_macro`` to ``u_broadcast.tap_weight[15]``), where our own timing read -1.4 ps. The weight memory has a typical view only, so both figures are estimates, and the path needs a routed ECO or a register in the stencil add. The slew misses are the ``rhs_`` tree's buffers and tile pins that the flow's report lists too, and at SS also repair cells by the slope units.
+
+Not checked yet
+---------------
+
+At the time of writing the run still had two timing sessions (func at TT, shift at SS), its parasitics item, power, IR drop, the deck, the layout's trace (``lvs``) and routing to go, and its verdict was not out. The committed flow (up to f02936a) builds this layout. The flat timing script of our own (``make flat-timing-top``) has not yet been run on this layout.
