@@ -90,25 +90,21 @@ Sign-off
 
 A first whole run on the layout before the grid fix stopped by hand after 20 minutes, when the fixed layout was ready. It had failed three items that the configuration had to answer: ``structure`` on 24 unread AHB-Lite inputs (``haddr[31:17]``, ``hburst``, ``hprot``, ``hmastlock``, ``htrans[0]``, which the interface ignores), ``equiv`` and ``rtl`` on the tiles' scan inputs, which scan stitching rewires (now listed under ``[[inserted]]``), and ``rtl`` on three registers left undecided beside those differences. The bench passed (43 s for the four runs), as did coverage and the gate-level item (8 of 8).
 
-The whole run on the layout above (``signoff run signoff/seaspray_top.toml --out build/signoff/top -j 6 --record``, commit c2c1db2, started at 22:56) had not ended when this record was written, 95 minutes in. Its items so far:
+The whole run on the layout above (``signoff run signoff/seaspray_top.toml --out build/signoff/top -j 6 --record``, commit c2c1db2) started at 22:56 and ended at 01:10 with:
 
 ::
 
-    PASS  size         2 of 2 items passed, 206 s
-    PASS  design       14 of 14 items passed, 213 s
-    PASS  structure    7 of 7 items passed, 222 s
-    PASS  bench        8 of 8 items passed, 406 s
-    PASS  coverage     3 of 3 items passed, 526 s
-    PASS  gatesim      8 of 8 items passed, 858 s
-    PASS  mutants      3 of 3 items passed, 1132 s
-    PASS  placement    4 of 4 items passed, 1311 s
-    PASS  grid         7 of 7 items passed, 4504 s
-    FAIL  crossings    1 of 2 items passed, 4616 s
-            fail unlisted/func: 418 crossings with no [[crossing]] entry: hresetn (asynchronous) to u_ahb.weight_wmask[9] (hclk), rst_n (asynchronous) to u_reset.u_reset_sync.first (clk), ...
+    SIGNOFF FAIL seaspray_top (not signed off): 14 passed; failed: equiv, rtl, crossings, ir, corners, parasitics, slack, clocks, sdc, constrained, exceptions; open: routing, drc, lvs, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-The configuration had no crossing entries yet. They are added after this run (the access handshake's synchronizers and held words, both reset ports), so the next run judges them.
+The whole list is in ``top_8_signoff.txt`` and its figures went to ``signoff.csv``. Passed: size, design, structure, bench, coverage, gatesim (8 of 8), mutants (3 of 3), placement, grid, power (569 mW), macros (19 of 19), levels (the tile's run tile_4 on this GDS and RTL), goals and lock.
 
-Its flat timing had finished four of the six mode and corner sessions. Their reports (``timing/MODE/CORNER``) read:
+Most of the failures are not findings about the design. The kernel's out-of-memory killer stopped five sessions of 19 to 24 GB each (exit -9): the routing item's shape reader, whose loss also left drc and lvs without a result, the functional timing at TT, whose loss took slack, clocks, sdc, constrained, exceptions, corners and parasitics with it, and both IR drop sessions. The run had six jobs, two such sessions could overlap, and a flat timing session of 16 GB of ours was running beside them, which it also killed. The next run must have the machine to itself and fewer jobs.
+
+The findings are these:
+
+* ``equiv`` and ``rtl``: the tiles' 32 scan inputs differ from the RTL, because scan stitching joins the tiles' chains into the top's after synthesis. ``[[inserted]]`` takes only the top's own ports (``u_tile_*/scan_in* matches no port of the final netlist``), so these block inputs stay compare points. Stitching the tiles into the top's chains in the RTL would answer it. The three registers that ``rtl`` left undecided in the first run were not reported again.
+* ``crossings``: 418 crossings had no entry. The configuration now lists them.
+* Timing, from the four mode and corner sessions that finished:
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +132,7 @@ Its flat timing had finished four of the six mode and corner sessions. Their rep
 
 The hold miss of top_7 is gone: the worst hold path at FF now runs inside the hub (``u_step.u_reduce.input_sum`` to ``u_reader.rhs_data``), and the tiles into their banks' SRAMs meet. The reader took every net's parasitics, with no warning against the SPEF. Setup misses by 9.0 ps at SS on three paths from the weight memory into the tap broadcast's stencil add (``u_weights.u_macro`` to ``u_broadcast.tap_weight[15]``), where our own timing read -1.4 ps. The weight memory has a typical view only, so both figures are estimates, and the path needs a routed ECO or a register in the stencil add. The slew misses are the ``rhs_`` tree's buffers and tile pins that the flow's report lists too, and at SS also repair cells by the slope units.
 
-Not checked yet
----------------
+Not checked
+-----------
 
-At the time of writing the run still had two timing sessions (func at TT, shift at SS), its parasitics item, power, IR drop, the deck, the layout's trace (``lvs``) and routing to go, and its verdict was not out. The committed flow (up to f02936a) builds this layout. The flat timing script of our own (``make flat-timing-top``) has not yet been run on this layout.
+The deck, the layout's trace, the routing rules, IR drop and the functional TT and shift SS timing have no result from this run, because their sessions were killed. The flat timing script of our own (``make flat-timing-top``) has not been run on this layout.

@@ -85,9 +85,9 @@ lib = { slow = "build/seaspray_tile/views/seaspray_tile_slow.lib", typical = "bu
 # Scan flops and the top's sixteen chains, which take in the tiles' own, are made by the layout flow.
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped to SDFHx1 after the floorplan and stitched by location after global placement; the tiles' chains join the top's chains there, so their scan inputs are rewired"
+reason = "flops are swapped to SDFHx1 after the floorplan and stitched by location after global placement"
 
 # The interface decodes haddr[16:0] and ignores the rest, takes every burst as single
 # transfers and ignores protection and lock; htrans[1] alone tells a transfer from IDLE
