@@ -215,7 +215,7 @@ early-top:
 
 # Flat timing of the routed top with every tile by its own netlist and parasitics, one
 # session for each mode and corner, then a one-page summary. In a SPEF path % stands for
-# the corner. A session takes about 16 min and 15 GB, so FLAT_JOBS (at most 4) is kept
+# the corner. A session takes about 19 min and 16 GB, so FLAT_JOBS (at most 4) is kept
 # at what the machine's free memory allows.
 .PHONY: flat-timing-top
 FLAT = $(TOP)/flat

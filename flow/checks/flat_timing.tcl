@@ -144,6 +144,20 @@ if {[llength $through]} {
   set_false_path -setup -through [get_pins $through]
 }
 
+# The kit's clock gate gives its falling output a 'when' condition and its rising one
+# none. Where case analysis holds SE high (shift mode) the timer keeps the conditional arc
+# and drops the other, so every register behind the gate loses its rising clock. SE is set
+# unknown at those gates, which keeps GCLK following CLK on both edges, as it does with SE
+# high.
+set opened {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  set enable [get_pins [get_full_name $cell]/SE]
+  if {[sta::pin_sim_logic_value $enable] eq "1"} { lappend opened $enable }
+}
+if {[llength $opened]} {
+  set_logic_dc $opened
+}
+
 # Totals
 set figures [dict create]
 dict set figures setup_wns_ps [ps [sta::worst_slack_cmd max]]
@@ -276,6 +290,9 @@ puts $handle "tile netlist $tile_netlist"
 puts $handle "top SPEF $top_spef"
 puts $handle "tile SPEF $tile_spef, read under each of [llength $tiles] instances"
 puts $handle "parasitics: every driver with a load annotated; $unloaded drivers have none"
+if {[llength $opened]} {
+  puts $handle "clock gates with SE held high by the case analysis, timed with SE unknown: [llength $opened]"
+}
 if {[llength $through]} {
   puts $handle "setup stopped through [llength $through] tile scan input pins, as the SDC stops it at them"
 }
