@@ -97,7 +97,9 @@ foreach line [split $listing \n] {
   if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
     dict set counts $kind $count
     set section $kind
-  } elseif {[regexp {^\s+(\S+)\s*$} $line -> name] && $section ne ""} {
+  } elseif {[regexp {^  \S+$} $line] && $section eq "partially unannotated"} {
+    # the driver's loads without parasitics, listed under it
+  } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} { set pin [get_ports -quiet $name] }
     if {$pin eq ""} { error "annotation report names $name, which is no pin" }
