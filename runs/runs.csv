@@ -27,3 +27,4 @@ top_8,clock tree,-126.0,-6282.5,-0.9,,not routed,295399
 top_8 global route,global route,-37.5,-37.5,-1.2,0,not routed,296257
 top_8 route,detailed route,-5.8,-23.4,-1.0,0,11,
 top_8,routed ECO and final,-1.4,-3.7,9.4,0,17,296643
+flat_timing (top_7 layout),flat timing of the routed top (nets renamed),-26.4,-2164.6,2.1,0,2329,
