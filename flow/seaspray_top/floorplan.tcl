@@ -180,6 +180,17 @@ foreach strip [list \
   [odb::dbBlockage_create $top [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]] setSoft
 }
 
+# The weight memory's signal pins are 24 nm squares at its west edge, each 24 nm from the
+# start of a supply pin on the same M4 track. A wire that reaches a pin by a via from M5
+# lays its M4 enclosure over that gap: in top_9 such vias at the edge gave 17 shorts to
+# VDD and VSS and most of the 82 router violations left at the macro. An obstruction on
+# M5 over a strip along the pin edge leaves the router only M4 into the pins, as in top_8,
+# where the wires left them on M4 and the route ended with 11 violations.
+set pin_strip {0.3 0.6}
+odb::dbObstruction_create $top [[$db getTech] findLayer M5] \
+  [dbu [expr {$wx1 - [lindex $pin_strip 0]}]] [dbu $wy1] \
+  [dbu [expr {$wx1 + [lindex $pin_strip 1]}]] [dbu $wy2]
+
 # Every macro keeps a channel's clearance from the keep-out.
 foreach inst [$top getInsts] {
   if {![[$inst getMaster] isBlock]} continue
