@@ -23,8 +23,10 @@ proc limit_violations {} {
 # hold is repaired wherever it falls under 8 ps.
 set eco_hold_floor 8
 # Sign-off's timing of top_8 read the weight memory's paths 7.6 ps later than this stage's
-# own figures, so setup is repaired to a margin.
-set eco_setup_margin 15
+# own figures, and that of top_9 read the slope reader's worst path 27.9 ps later
+# (u_reader.data_half to beat_data[204]: -14.1 ps there, +13.8 ps here), so setup is
+# repaired to a margin of 30 ps.
+set eco_setup_margin 30
 proc extracted_misses {} {
   global platform sdc_func eco_hold_floor
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
@@ -121,6 +123,9 @@ proc upsize_limit_drivers {rounds} {
       if {$bigger eq "" || [[[ord::get_db_block] findInst $inst_name] getMaster] eq "NULL"
           || [[[[ord::get_db_block] findInst $inst_name] getMaster] isBlock]} {
         lappend stuck "$name (driver $inst_name, $master)"
+        if {[get_property $pin direction] eq "input" && [lsearch -exact $::stuck_loads $name] < 0} {
+          lappend ::stuck_loads $name
+        }
         continue
       }
       set db_inst [[ord::get_db_block] findInst $inst_name]
@@ -144,6 +149,50 @@ proc upsize_limit_drivers {rounds} {
   return $upsized
 }
 
+# Limit misses that a larger driver cannot mend: the input pins at the far end of a long
+# wire whose driver is already the largest of its kind (BUFx24 on the rhs_ trees' drops,
+# 168 um from tile_10's pin in top_9) or has no larger size (FAx1). Each gets a buffer of
+# its own on the way, half way along for a large driver and near the driver for a weak
+# one, which legalization then moves onto a row.
+set stuck_loads {}
+set mend_buffer BUFx12f_ASAP7_75t_L
+proc buffer_stuck_loads {} {
+  set block [ord::get_db_block]
+  set inserted 0
+  foreach name $::stuck_loads {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "limit pin '$name' names no instance" }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} { error "limit pin '$name' is not a pin of [$inst getName]" }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "limit pin $name: net [$net getName] has no driving cell, left as it is"
+      continue
+    }
+    lassign [$iterm getAvgXY] - load_x load_y
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set driver_master [[$driver getInst] getMaster]
+    set share [expr {[string match BUF* [$driver_master getName]] ? 0.5 : 0.15}]
+    set x [expr {($driver_x + $share * ($load_x - $driver_x)) / 1000.0}]
+    set y [expr {($driver_y + $share * ($load_y - $driver_y)) / 1000.0}]
+    set kept [$net isDoNotTouch]
+    set sta_net [get_nets [$net getName]]
+    if {$kept} { unset_dont_touch $sta_net }
+    set buffer [insert_buffer -buffer_cell $::mend_buffer -load_pins [get_pins $name] \
+      -location [list $x $y] -buffer_name slew_mend -net_name slew_mend_net]
+    if {$kept} {
+      set_dont_touch $sta_net
+      set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]
+    }
+    puts [format "limit pin %s: buffer %s at (%.1f, %.1f), %.0f%% along the wire from %s" \
+      $name [get_name $buffer] $x $y [expr {100 * $share}] [[$driver getInst] getName]]
+    incr inserted
+  }
+  return $inserted
+}
+
 # Repair of setup and hold, only where they miss
 # Cells are resized and buffered in place, then the router redoes the nets they touched.
 # The planned trees stay as they are, since their cells and nets are dont_touch.
@@ -154,13 +203,17 @@ set eco_hold_margin 10
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set repaired 0
 set upsized 0
+set mended 0
 if {[dict get $misses setup] || [dict get $misses hold] || [dict get $misses limits]} {
   set repaired 1
   remove_fillers
   global_route -start_incremental
   if {[dict get $misses setup]} { repair_timing -setup -setup_margin $eco_setup_margin }
   if {[dict get $misses hold]} { repair_timing -hold -hold_margin $eco_hold_margin }
-  if {[dict get $misses limits]} { set upsized [upsize_limit_drivers 3] }
+  if {[dict get $misses limits]} {
+    set upsized [upsize_limit_drivers 5]
+    set mended [buffer_stuck_loads]
+  }
   puts "repair buffers freed from the unit groups: [free_repair_buffers]"
   detailed_placement
   refirm_grown
@@ -227,6 +280,7 @@ detailed_route -check_only -verbose 0 -output_drc $reports/eco_check.rpt
 set handle [open $reports/eco_area.txt w]
 puts $handle "repaired $repaired"
 puts $handle "limit_drivers_upsized $upsized"
+puts $handle "limit_loads_buffered $mended"
 puts $handle "router_cleanup_rounds $cleanup_rounds"
 puts $handle [format "router_violations %d" [router_violations $reports/eco_check.rpt]]
 puts $handle [format "wiring_faults %d" [check_wiring]]
