@@ -41,5 +41,8 @@ Changes after the freeze
    * - 744c126
      - ``seaspray_top`` joins the tiles' scan chains to the ``scan_in`` ports in the RTL (specification, Scan and clock gating); no functional path changes
      - the sign-off's ``equiv`` and ``rtl`` checks of run top_8 counted the tiles' 32 scan inputs, rewired by the layout's stitching, as differences; in run top_9 both pass on every item
+   * - 58e0cf2
+     - the slope wrappers' data registers take zero on a step of the data stage where they were not read, and the slope reader joins each half of the beat by OR (even words from wrappers 0 and 2, odd words from 1 and 3); the one-bit pair select ``data_half`` and its 512 multiplexer selects go. The beat registers get the same value on every beat, since a wrapper pair that was not read is masked off by ``data_mask`` as before
+     - the placed worst path of run top_9 (-62.4 ps) and of the layout after it (-63.4 ps), and the SS setup miss of top_9's sign-off timing (-14.1 ps), all from ``u_reader.data_half`` into the beat registers; the sign-off bench passes 8 of 8 runs after the change with the same cycle counts
 
 The outline is unchanged.
