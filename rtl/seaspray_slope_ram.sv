@@ -6,7 +6,6 @@ module seaspray_slope_ram (
 
   input  logic         reader_ce,
   input  logic [7:0]   reader_addr,
-  input  logic         reader_step,
   input  logic         reader_take,
   output logic [255:0] reader_rdata,
 
@@ -61,12 +60,10 @@ module seaspray_slope_ram (
 
   // Data stage of the slope reader
   // The reader's data register sits here beside the macro, so the hold selection stays local
-  // and the way to the reader's shift logic starts at a register. On each step of the data
-  // stage it takes the read word if this wrapper was read and zero if not, so the reader joins
-  // the two halves by OR and needs no select of its own.
+  // and the way to the reader's shift logic starts at a register.
   always_ff @(posedge clk) begin
-    if (reader_step)
-      reader_rdata <= reader_take ? (hold_full ? hold_data : macro_rdata) : '0;
+    if (reader_take)
+      reader_rdata <= hold_full ? hold_data : macro_rdata;
   end
 
 endmodule

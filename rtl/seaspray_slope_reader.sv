@@ -28,7 +28,6 @@ module seaspray_slope_reader
   output logic [3:0]   read_ce,
   output logic [7:0]   read_addr_even,
   output logic [7:0]   read_addr_odd,
-  output logic         read_step,
   output logic [3:0]   read_take,
   input  logic [3:0][255:0] read_data,
 
@@ -175,6 +174,7 @@ module seaspray_slope_reader
   logic         access_valid;
   logic         access_last;
   logic         access_any;
+  logic         access_half;
   logic [8:0]   access_first_word;
   logic [8:0]   access_last_word;
   logic [4:0]   access_rotate;
@@ -202,6 +202,7 @@ module seaspray_slope_reader
     if (!slope_stall && address_valid) begin
       access_last <= address_last;
       access_any <= address_any;
+      access_half <= run_half;
       access_first_word <= address_first_word;
       access_last_word <= address_last_word;
       access_rotate <= address_rotate;
@@ -228,6 +229,7 @@ module seaspray_slope_reader
   logic         return_valid;
   logic         return_last;
   logic         return_any;
+  logic         return_half;
   logic [3:0]   return_ce;
   logic [8:0]   return_first_word;
   logic [4:0]   return_rotate;
@@ -249,6 +251,7 @@ module seaspray_slope_reader
     if (!slope_stall && access_valid) begin
       return_last <= access_last;
       return_any <= access_any;
+      return_half <= access_half;
       return_ce <= read_ce;
       return_first_word <= access_first_word;
       return_rotate <= access_rotate;
@@ -264,6 +267,7 @@ module seaspray_slope_reader
   // after the read, which is safe because run_words only grows and is final once run_complete is set.
   logic         data_valid;
   logic         data_last;
+  logic         data_half;
   logic [4:0]   data_rotate;
   logic [12:0]  data_mask;
   logic         data_axis;
@@ -289,6 +293,7 @@ module seaspray_slope_reader
   always_ff @(posedge clk) begin
     if (!slope_stall && return_valid) begin
       data_last <= return_last;
+      data_half <= return_half;
       data_rotate <= return_rotate;
       data_axis <= return_axis;
       data_block <= return_block;
@@ -298,12 +303,9 @@ module seaspray_slope_reader
     end
   end
 
-  // The words of the beat are taken into the data registers of the two wrappers that were read,
-  // and the other two clear theirs on the same step, so each half of the beat is the OR of the
-  // two wrappers that hold it (0 and 2 the even words, 1 and 3 the odd ones).
-  assign read_step = !slope_stall && return_valid;
-  assign read_take = return_ce;
-  assign data_words = {read_data[1] | read_data[3], read_data[0] | read_data[2]};
+  // The words of the beat are taken into the data registers of the two wrappers that were read.
+  assign read_take = (!slope_stall && return_valid) ? return_ce : '0;
+  assign data_words = {read_data[{data_half, 1'b1}], read_data[{data_half, 1'b0}]};
 
   // Beat stage: rotate slope (first + j) mod 32 into place j
   logic [511:0] rotated [6];

@@ -122,7 +122,6 @@ module seaspray_top
   logic [8:0]                    run_words;
   logic                          run_complete;
   logic [3:0]                    slope_read_ce;
-  logic                          slope_read_step;
   logic [3:0]                    slope_read_take;
   logic [7:0]                    slope_read_addr_even;
   logic [7:0]                    slope_read_addr_odd;
@@ -442,7 +441,6 @@ module seaspray_top
     .read_ce          (slope_read_ce),
     .read_addr_even   (slope_read_addr_even),
     .read_addr_odd    (slope_read_addr_odd),
-    .read_step        (slope_read_step),
     .read_take        (slope_read_take),
     .read_data        (slope_read_data),
     .rhs_valid        (rhs_valid),
@@ -458,7 +456,6 @@ module seaspray_top
     .stall         (slope_stall),
     .reader_ce     (slope_read_ce[0]),
     .reader_addr   (slope_read_addr_even),
-    .reader_step   (slope_read_step),
     .reader_take   (slope_read_take[0]),
     .reader_rdata  (slope_read_data[0]),
     .ingress_we    (slope_write_valid[0]),
@@ -473,7 +470,6 @@ module seaspray_top
     .stall         (slope_stall),
     .reader_ce     (slope_read_ce[1]),
     .reader_addr   (slope_read_addr_odd),
-    .reader_step   (slope_read_step),
     .reader_take   (slope_read_take[1]),
     .reader_rdata  (slope_read_data[1]),
     .ingress_we    (slope_write_valid[1]),
@@ -488,7 +484,6 @@ module seaspray_top
     .stall         (slope_stall),
     .reader_ce     (slope_read_ce[2]),
     .reader_addr   (slope_read_addr_even),
-    .reader_step   (slope_read_step),
     .reader_take   (slope_read_take[2]),
     .reader_rdata  (slope_read_data[2]),
     .ingress_we    (slope_write_valid[2]),
@@ -503,7 +498,6 @@ module seaspray_top
     .stall         (slope_stall),
     .reader_ce     (slope_read_ce[3]),
     .reader_addr   (slope_read_addr_odd),
-    .reader_step   (slope_read_step),
     .reader_take   (slope_read_take[3]),
     .reader_rdata  (slope_read_data[3]),
     .ingress_we    (slope_write_valid[3]),
