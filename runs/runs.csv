@@ -34,3 +34,13 @@ top_9,clock tree,-25.0,-576.6,-8.5,,not routed,295627
 top_9 global route,global route,-60.9,-1839.9,4.4,0,not routed,298010
 top_9 route,detailed route,-62.2,-3513.4,1.4,0,1063,
 top_9,routed ECO and final,-9.8,-18.0,10.4,0,105,298219
+top_10,placement,-63.4,-120.0,-8.3,,not routed,294278
+top_10,clock tree,-24.9,-450.1,-8.2,,not routed,295833
+top_10,global route,7.7,0.0,-6.4,0,not routed,296791
+top_10,detailed route,7.5,0.0,-5.1,0,0,
+top_10,routed ECO and final,16.4,0.0,9.9,0,0,297221
+top_11,placement,-108.5,-672.1,-8.3,,not routed,293692
+top_11,clock tree,-51.8,-1522.3,-2.3,,not routed,295312
+top_11,global route,-71.5,-7084.8,10.1,0,not routed,297257
+top_11,detailed route,-90.6,-6681.1,8.6,0,0,
+top_11,routed ECO and final,-27.1,-379.7,8.6,0,0,297736
