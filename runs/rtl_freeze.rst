@@ -44,7 +44,7 @@ Changes after the freeze
    * - 58e0cf2
      - the slope wrappers' data registers take zero on a step of the data stage where they were not read, and the slope reader joins each half of the beat by OR (even words from wrappers 0 and 2, odd words from 1 and 3); the one-bit pair select ``data_half`` and its 512 multiplexer selects go. The beat registers get the same value on every beat, since a wrapper pair that was not read is masked off by ``data_mask`` as before
      - the placed worst path of run top_9 (-62.4 ps) and of run top_10 (-63.4 ps), and the SS setup miss of top_9's sign-off timing (-14.1 ps), all from ``u_reader.data_half`` into the beat registers; the sign-off bench passed 8 of 8 runs after the change with the same cycle counts, and coverage and mutants passed (survivors unchanged)
-   * - (the commit after e5d9e85)
+   * - 653d62a
      - 58e0cf2 taken back: the RTL is again that of 744c126
      - run top_11, the same flow on the changed RTL, placed at -108.5 ps (the stall request from the estimate staging, through an OR gate that the placer put by the slope slots) and ended at -27.1 ps with 23 slew misses, where top_10 on the RTL before it ended at +16.4 ps with one; with a session's time left for one sign-off run, that run is top_10, which needs this RTL. The change stands as the answer to the ``data_half`` path if placement is taken up again
 
