@@ -44,3 +44,8 @@ top_11,clock tree,-51.8,-1522.3,-2.3,,not routed,295312
 top_11,global route,-71.5,-7084.8,10.1,0,not routed,297257
 top_11,detailed route,-90.6,-6681.1,8.6,0,0,
 top_11,routed ECO and final,-27.1,-379.7,8.6,0,0,297736
+top_12,placement,-57.2,-194.0,-4.5,,not routed,293599
+top_12,clock tree,-14.7,-344.7,-4.5,,not routed,296021
+top_12,global route,-6.5,-6.5,6.2,0,not routed,296951
+top_12,detailed route,-13.7,-27.4,-0.3,0,1,
+top_12,routed ECO and final,-2.0,-5.2,5.8,0,2,297258
