@@ -177,11 +177,17 @@ proc buffer_stuck_loads {} {
     set share [expr {[string match BUF* [$driver_master getName]] ? 0.5 : 0.15}]
     set x [expr {($driver_x + $share * ($load_x - $driver_x)) / 1000.0}]
     set y [expr {($driver_y + $share * ($load_y - $driver_y)) / 1000.0}]
+    # A planned tree's nets and buffers are dont_touch: the net, and a buffer that is the
+    # load, are freed for the insertion and kept again after it.
     set kept [$net isDoNotTouch]
+    set load_kept [$inst isDoNotTouch]
     set sta_net [get_nets [$net getName]]
+    set sta_load [get_cells [$inst getName]]
     if {$kept} { unset_dont_touch $sta_net }
+    if {$load_kept} { unset_dont_touch $sta_load }
     set buffer [insert_buffer -buffer_cell $::mend_buffer -load_pins [get_pins $name] \
       -location [list $x $y] -buffer_name slew_mend -net_name slew_mend_net]
+    if {$load_kept} { set_dont_touch $sta_load }
     if {$kept} {
       set_dont_touch $sta_net
       set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]
@@ -273,6 +279,36 @@ if {$repaired} {
   check_placement
 }
 
+# Limit round on the routed wires: the route after the repairs can lengthen a wire past
+# its limit (in run top_10, u_tile_06/rhs_data[85] at 327.5 ps against 319.9 ps, a pin that
+# met its limit before the route), so the misses on the new wires get the same mending,
+# once, and their nets are routed again.
+set routed_limit_rounds 0
+set routed_limit_misses 0
+if {$repaired} {
+  set misses [extracted_misses]
+  set routed_limit_misses [dict get $misses limits]
+  if {$routed_limit_misses > 0} {
+    set routed_limit_rounds 1
+    set ::stuck_loads {}
+    remove_fillers
+    global_route -start_incremental
+    incr upsized [upsize_limit_drivers 2]
+    incr mended [buffer_stuck_loads]
+    puts "repair buffers freed from the unit groups: [free_repair_buffers]"
+    detailed_placement
+    refirm_grown
+    check_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}[layout_hook detailed_route]
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+    detailed_route -check_only -verbose 0 -output_drc $reports/eco_limit_round.rpt
+    puts "routed limit round: $routed_limit_misses misses, router violations after it [router_violations $reports/eco_limit_round.rpt]"
+  }
+}
+
 save_stage $build eco
 
 # Reports
@@ -282,6 +318,8 @@ puts $handle "repaired $repaired"
 puts $handle "limit_drivers_upsized $upsized"
 puts $handle "limit_loads_buffered $mended"
 puts $handle "router_cleanup_rounds $cleanup_rounds"
+puts $handle "routed_limit_misses $routed_limit_misses"
+puts $handle "routed_limit_rounds $routed_limit_rounds"
 puts $handle [format "router_violations %d" [router_violations $reports/eco_check.rpt]]
 puts $handle [format "wiring_faults %d" [check_wiring]]
 close $handle
