@@ -49,3 +49,4 @@ top_12,clock tree,-14.7,-344.7,-4.5,,not routed,296021
 top_12,global route,-6.5,-6.5,6.2,0,not routed,296951
 top_12,detailed route,-13.7,-27.4,-0.3,0,1,
 top_12,routed ECO and final,-2.0,-5.2,5.8,0,2,297258
+top_13,routed ECO and final,16.4,0.0,9.9,0,0,297221

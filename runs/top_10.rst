@@ -60,4 +60,6 @@ The layout
 Sign-off
 --------
 
-The sign-off command ran on this layout in two ``--only`` runs side by side, from a work tree at commit 653d62a with this run's ``final.def``, ``final.gds`` and synthesized netlist: the deck alone (``-j 8``) and every other check that the layout or netlist decides (``-j 3``). Their results are in ``top_10_signoff.txt``.
+The machine that ran this layout's first sign-off was replaced, and that run's results were lost. The layout was rebuilt on the new machine with ``make final-top route-picture-top route-picture-tile`` from commit f12fe73 (10:36 to 11:14 on 2026-12-23, from an empty build folder, tiles included): every stage figure above came out again, the final picture is byte for byte the same, and the tile's final timing is that of run tile_4.
+
+The sign-off command then ran on the rebuilt layout in two ``--only`` runs side by side: the deck alone, and every other check that the layout or netlist decides (``-j 3``). Both were stopped by hand at 12:38, when run top_13 had mended this layout's one slew miss, so that the machine's memory went to that layout's sign-off. Up to then (``top_10_signoff.txt``): lock, size, design, structure, equiv (6 of 6), rtl (6 of 6), placement (4 of 4) and crossings (7 of 7) passed; lvs passed all 7 of its items and failed only on its stale pending row, so the 13 shorts of top_9 are gone; the functional FF session read hold at +0.7 ps (``slope_data[12]`` into the ingress buffer, against +9.9 ps in the flow), setup met, and the one slew miss that the flow sees, ``u_tile_06/rhs_data[85]``, at 324.7 ps against 319.9 ps. The deck had judged 238 of its 1,296 windows, and no verdict was formed.
