@@ -25,6 +25,7 @@ import klayout.db as kdb
 # GDS layer numbers of the flow's deck (ASAP7)
 LAYERS = {"gate": 7, "gcut": 10, "m2": 20, "m3": 30, "m4": 40, "m5": 50, "m6": 60, "m7": 70}
 MIN_WIDTH_UM = 0.044
+M4_MIN_SPACE_UM = 0.040
 MIN_AREA_UM2 = 0.000504
 HALF_BOX_UM = 0.5
 
@@ -42,6 +43,13 @@ def narrow_edges(layout, layer, box, angle):
     return found.with_angle(angle, False).extended(2, 2, 2, 2, False)
 
 
+def close_edges(layout, layer, box, angle, space_um):
+    """Edges of shapes closer than the rule's spacing in projection, along its direction."""
+    found = region(layout, layer, box).space_check(
+        round(space_um / layout.dbu), False, kdb.Metrics.Projection).edges()
+    return found.with_angle(angle, False).extended(2, 2, 2, 2, False)
+
+
 def small_shapes(layout, layer, box):
     return region(layout, layer, box).with_area(0, round(MIN_AREA_UM2 / layout.dbu ** 2), False)
 
@@ -50,6 +58,7 @@ def small_shapes(layout, layer, box):
 RULES = {
     "GCUT.AUX.1": lambda ly, box: region(ly, "gcut", box).not_interacting(region(ly, "gate", box)),
     "M4.W.5": lambda ly, box: narrow_edges(ly, "m4", box, 90),
+    "M4.S.2": lambda ly, box: close_edges(ly, "m4", box, 90, M4_MIN_SPACE_UM),
     "M5.W.5": lambda ly, box: narrow_edges(ly, "m5", box, 0),
     "M6.W.5": lambda ly, box: narrow_edges(ly, "m6", box, 90),
     "M7.W.5": lambda ly, box: narrow_edges(ly, "m7", box, 0),
