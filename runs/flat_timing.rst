@@ -292,6 +292,15 @@ The layout of run top_8
 * ``clk`` spreads 129.5 ps at SS and 53.0 ps at FF across the compute domain, against 100 ps: earliest ``u_slope_0.hold_data[144]`` (693.5 ps), latest a register of ``u_tile_14`` (823.0 ps); the tiles' 216,416 registers lie between 757.7 and 823.0 ps, the top's 14,514 between 693.5 and 805.0 ps, the SRAMs between 716.4 and 806.7 ps. The clock tree stage's own check read 46.3 ps on the placement's estimate (top_8), so the routed tree's wires add most of the spread, as in top_7. This stays a miss.
 * Stall and weight broadcast meet at every tile, by +59.4 ps (``u_tile_00``) and +100.7 ps (``u_tile_12``) at worst, and by +112.3 ps and +148.8 ps at worst beside the keep-out; hold from each tile into its own bank's SRAM meets by +24.8 ps at worst (``u_tile_09``, an estimate on the SRAM's typical view).
 
+The layout of run top_13
+-----------------------
+
+``make flat-timing-top FLAT_SESSIONS="func_slow" FLAT_JOBS=1`` at commit 18d5b2c ran the functional SS session alone on the routed top of run top_13 (1,091 s, 14.9 GB), beside the sign-off run; the other three sessions were not run, so the summary step failed on their missing reports, as it should. Every driver with a load was annotated; 2,665 drivers have no load. From ``flat_func_slow.txt``:
+
+* Setup -8.1 ps against the flat reference of the port budgets (the flat mean arrival; the sign-off command's own session read +15.2 ps), hold +10.8 ps at SS.
+* ``clk`` spreads 130.5 ps at SS across the compute domain, against 100 ps: the tiles' 216,416 registers lie between 785.7 and 848.6 ps, the top's 14,514 between 718.1 and 844.4 ps (earliest ``u_slope_1.hold_data[93]``), the SRAMs between 749.5 and 838.6 ps. This is the same miss as on top_8.
+* Stall and weight broadcast meet at every tile, by +73.3 ps (``u_tile_00``) and +90.2 ps (``u_tile_11``) at worst; hold from each tile into its own bank's SRAM at SS is +74.8 ps at worst (``u_tile_09``). The FF sessions, which decide hold, were not run.
+
 Bad inputs
 ----------
 
