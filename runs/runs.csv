@@ -50,3 +50,8 @@ top_12,global route,-6.5,-6.5,6.2,0,not routed,296951
 top_12,detailed route,-13.7,-27.4,-0.3,0,1,
 top_12,routed ECO and final,-2.0,-5.2,5.8,0,2,297258
 top_13,routed ECO and final,16.4,0.0,9.9,0,0,297221
+top_14,placement,-103.8,-3218.7,-0.1,,not routed,293507
+top_14,clock tree,-4.0,-11.6,-51.6,,not routed,296726
+top_14,global route,-14.8,-74.2,8.6,0,not routed,297673
+top_14,detailed route,-21.1,-1092.2,0.7,0,2,
+top_14,routed ECO,-1.8,-1.8,10.0,0,3,

@@ -36,7 +36,7 @@ The sign-off command ran on this layout in two ``--only`` runs side by side, fro
 Results (``top_13_signoff.txt``):
 
 * Passed: lock, size, structure, design, equiv (6 of 6), rtl (6 of 6), placement, gatesim (8 of 8), crossings (7 of 7), power (4 of 4, the SRAMs' power from their views only), grid (7 of 7), parasitics and corners. Slack passed all 36 of its timing items and failed only on the stale open row of top_9's miss: the worst setup is +15.2 ps at SS in the functional mode (``est_ready`` into ``u_estimate.est_data[51]``; the flow read +16.4), the worst hold +0.7 ps at FF in both modes (``slope_data[12]`` into the ingress buffer; the flow read +9.9). Lvs passed all 7 of its items (no short, no open) and failed only on its stale row.
-* Electrical, 10 of 13: one slew miss at SS in both modes, ``u_tile_11/rhs_data[50]`` at 321 ps against 319.9 ps, a tile pin that the flow reads inside its limit; and ``port_buffers``: 55 inputs, ``est_ready`` and the AHB-Lite inputs among them, meet logic with no buffer between. The top's placement had never buffered its ports (the tile's does); run top_14 adds that to the flow.
+* Electrical, 10 of 13: one slew miss at SS in both modes, ``u_tile_11/rhs_data[50]`` at 321 ps against 319.9 ps, a tile pin that the flow reads inside its limit; and ``port_buffers``: 55 inputs, ``est_ready`` and the AHB-Lite inputs among them, meet logic with no buffer between. The top's placement had never buffered its ports (the tile's does); a trial that adds them (run top_14) was not kept.
 * IR drop, 0 of 2: 3.37% on VDD and 3.31% on VSS against 2%, both at the weight memory (``u_weights.u_macro``, at 534.6, 362.3 um). An estimate, since the SRAMs' power comes from their views only. This is the first IR result on the top: the earlier runs lost it to memory (top_8) or a full disk (top_9).
 * The deck (drc), OPEN, 3 of 6 items: 902 judged markers of M4.S.2, 4 of M4.W.5 and 1 of V1.S.3, on the 1,296 of the die's 6,480 windows that the command drew. The project's recheck script (``flow/checks/drc_recheck.py``, given the M4.S.2 rule for this run) applied each rule again around all 992 M4.S.2 and 834 M4.W.5 markers of the window reports, within 0.5 um, to ``final.gds``: none was found there, and each of the first 15 of each rule was found in its own window file. Given a window file as the design, on that window's own markers, the script exits 1. These markers are therefore the command's window files' and stand as a tool row in signoff/pending; the V1.S.3 marker was not rechecked.
 * Routing rules, macros, clocks, sdc, constrained, exceptions, levels, goals and faults had no result at 15:20, when this record was written; the run was left going.
