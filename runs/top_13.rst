@@ -39,4 +39,4 @@ Results (``top_13_signoff.txt``):
 * Electrical, 10 of 13: one slew miss at SS in both modes, ``u_tile_11/rhs_data[50]`` at 321 ps against 319.9 ps, a tile pin that the flow reads inside its limit; and ``port_buffers``: 55 inputs, ``est_ready`` and the AHB-Lite inputs among them, meet logic with no buffer between. The top's placement had never buffered its ports (the tile's does); a trial that adds them (run top_14) was not kept.
 * IR drop, 0 of 2: 3.37% on VDD and 3.31% on VSS against 2%, both at the weight memory (``u_weights.u_macro``, at 534.6, 362.3 um). An estimate, since the SRAMs' power comes from their views only. This is the first IR result on the top: the earlier runs lost it to memory (top_8) or a full disk (top_9).
 * The deck (drc), OPEN, 3 of 6 items: 902 judged markers of M4.S.2, 4 of M4.W.5 and 1 of V1.S.3, on the 1,296 of the die's 6,480 windows that the command drew. The project's recheck script (``flow/checks/drc_recheck.py``, given the M4.S.2 rule for this run) applied each rule again around all 992 M4.S.2 and 834 M4.W.5 markers of the window reports, within 0.5 um, to ``final.gds``: none was found there, and each of the first 15 of each rule was found in its own window file. Given a window file as the design, on that window's own markers, the script exits 1. These markers are therefore the command's window files' and stand as a tool row in signoff/pending; the V1.S.3 marker was not rechecked.
-* Routing rules, macros, clocks, sdc, constrained, exceptions, levels, goals and faults had no result at 15:20, when this record was written; the run was left going.
+* Clocks (16 of 16), sdc (21 of 21) and macros (19 of 19) passed later in the run. Routing rules, constrained, exceptions, levels, goals and faults had no result at 15:45, when this record was last written; the run was left going.
