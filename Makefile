@@ -18,7 +18,7 @@ TOP_SYNTH = build/synth/seaspray_top
 .PHONY: synth-tile floorplan-tile pdn-tile place-tile cts-tile groute-tile route-tile eco-tile final-tile views-tile
 .PHONY: picture-tile route-picture-tile check-tile signoff-tile
 .PHONY: synth-top floorplan-top pdn-top place-top route-trial-top cts-top check-clock-top route-trial-cts-top
-.PHONY: groute-top route-top eco-top final-top picture-top route-picture-top check-top
+.PHONY: groute-top route-top eco-top final-top picture-top route-picture-top check-top grid-trial-top
 .PHONY: early-tile early-top ci-layout ci-equivalence
 
 all: tile top
@@ -135,7 +135,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 
 pdn-top: $(TOP)/pdn.odb
 $(TOP)/pdn.stamp: $(TOP)/floorplan.odb FORCE
-	@$(STAMP) $@ $(TOP)/floorplan.def $(TOP_SETUP) flow/seaspray_top/pdn.tcl
+	@$(STAMP) $@ $(TOP)/floorplan.def $(TOP_SETUP) flow/seaspray_top/grid.tcl flow/seaspray_top/pdn.tcl
 $(TOP)/pdn.odb: $(TOP)/pdn.stamp
 	$(call layout,flow/seaspray_top/pdn.tcl,$(TOP)/pdn.log)
 
@@ -157,6 +157,18 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call layout,flow/seaspray_top/cts.tcl,$(TOP)/cts.log)
 
 # Skew of clk across the compute domain, tiles' insertion delay included; fails over 100 ps
+# Trial of the power grid with other strap pitches on a finished top database, with the
+# layout tool's own static drop solver: make grid-trial-top GRID_NAME=N GRID_PITCHES="M5 M6 M7"
+GRID_STAGE = final
+GRID_PITCHES = 5.4 7.2 14.4
+GRID_NAME = trial
+grid-trial-top:
+	mkdir -p $(TOP)/grid_trial/$(GRID_NAME)
+	$(call layout_with,GRID_STAGE=$(GRID_STAGE) GRID_PITCHES="$(GRID_PITCHES)" GRID_OUT=$(TOP)/grid_trial/$(GRID_NAME),flow/checks/grid_trial.tcl,$(TOP)/grid_trial/$(GRID_NAME)/trial.log)
+	$(PYTHON_EXE) flow/checks/grid_map.py $(TOP)/grid_trial/$(GRID_NAME)/vdd.csv 0.7 > $(TOP)/grid_trial/$(GRID_NAME)/map.txt
+	rm -f $(TOP)/grid_trial/$(GRID_NAME)/vdd.csv
+	head -1 $(TOP)/grid_trial/$(GRID_NAME)/map.txt
+
 check-clock-top: $(TOP)/cts.odb
 	$(call layout_with,STAGE=cts,flow/checks/clock_skew.tcl,$(TOP)/cts_clock_skew.log)
 
@@ -179,7 +191,7 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 # Timing ECO on the routed top
 eco-top: $(TOP)/eco.odb
 $(TOP)/eco.stamp: $(TOP)/route.odb FORCE
-	@$(STAMP) $@ $(TOP)/route.def $(TOP_SETUP) flow/seaspray_top/broadcast.tcl flow/seaspray_top/routing.tcl flow/seaspray_top/eco.tcl
+	@$(STAMP) $@ $(TOP)/route.def $(TOP_SETUP) flow/seaspray_top/broadcast.tcl flow/seaspray_top/routing.tcl flow/seaspray_top/clock.tcl flow/seaspray_top/clock_spread.tcl flow/seaspray_top/eco.tcl
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(call layout,flow/seaspray_top/eco.tcl,$(TOP)/eco.log)
 

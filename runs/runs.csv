@@ -55,3 +55,8 @@ top_14,clock tree,-4.0,-11.6,-51.6,,not routed,296726
 top_14,global route,-14.8,-74.2,8.6,0,not routed,297673
 top_14,detailed route,-21.1,-1092.2,0.7,0,2,
 top_14,routed ECO,-1.8,-1.8,10.0,0,3,
+top_15,placement,-53.4,-563.4,-6.5,,not routed,293693
+top_15,clock tree,-32.1,-361.3,3.3,,not routed,295663
+top_15,global route,-49.7,-530.6,9.5,0,not routed,296697
+top_15,detailed route,-37.8,-732.4,0.9,0,0,
+top_15,routed ECO,-37.2,-641.8,9.8,0,34,297025

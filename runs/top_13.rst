@@ -26,7 +26,7 @@ Placement, clock tree, global and detailed route are those of top_10 (runs/top_1
 
 The worst slack of the broadcast paths at any tile on the final layout (``reports/final_broadcast.txt``): stall +73.4 ps, weight and taps +90.1 ps, rhs\_ +115.0 ps.
 
-``seaspray_top_final.png`` is now this run's final layout.
+Its final layout is ``top_13_final.png`` (it was ``seaspray_top_final.png`` until run top_16).
 
 Sign-off
 --------

@@ -2,6 +2,8 @@
 source flow/seaspray_top/setup.tcl
 source flow/seaspray_top/broadcast.tcl
 source flow/seaspray_top/routing.tcl
+source flow/seaspray_top/clock.tcl
+source flow/seaspray_top/clock_spread.tcl
 load_stage $build route
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -27,10 +29,14 @@ set eco_hold_floor 8
 # (u_reader.data_half to beat_data[204]: -14.1 ps there, +13.8 ps here), so setup is
 # repaired to a margin of 30 ps.
 set eco_setup_margin 30
+# Sign-off's extraction of top_13 read u_tile_11/rhs_data[50] at 321 ps where this stage
+# read it within the cells' 320 ps limit, so slews are mended here to 3% below it.
+set eco_max_slew 310
 proc extracted_misses {} {
   global platform sdc_func eco_hold_floor
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   read_sdc $sdc_func
+  set_max_transition $::eco_max_slew [current_design]
   dict create \
     setup [expr {[worst_slack -max -corner slow] < $::eco_setup_margin}] \
     hold [expr {[worst_slack -min -corner fast] < $eco_hold_floor}] \
@@ -210,12 +216,31 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 set repaired 0
 set upsized 0
 set mended 0
-if {[dict get $misses setup] || [dict get $misses hold] || [dict get $misses limits]} {
+
+# Clock spread on the routed wires
+# The tree is balanced on the placement's estimate, and the routed wires spread it again:
+# flat timing of top_13 read clk from 718.1 to 848.6 ps at SS across the compute domain
+# (130.5 ps against 100), earliest at the slope wrappers' registers and latest in the
+# tiles. Leaf nets of the top's tree that come early get pads in front of their driver
+# (pad_routed_clock), here on the extracted wires, ahead of the repairs.
+set clock_spread_aim 95
+set clock_pad_delay 14
+lassign [clock_spread $tile_views/seaspray_tile_slow.lib] latest earliest -
+set clock_spread_before [expr {$latest - $earliest}]
+puts [format "clock spread before the pads: %.1f ps (%.1f to %.1f)" $clock_spread_before $earliest $latest]
+set clock_pads 0
+set pad_clock [expr {$clock_spread_before > $clock_spread_aim}]
+
+if {$pad_clock || [dict get $misses setup] || [dict get $misses hold] || [dict get $misses limits]} {
   set repaired 1
   remove_fillers
   global_route -start_incremental
-  if {[dict get $misses setup]} { repair_timing -setup -setup_margin $eco_setup_margin }
-  if {[dict get $misses hold]} { repair_timing -hold -hold_margin $eco_hold_margin }
+  if {$pad_clock} {
+    set clock_pads [pad_routed_clock $tile_views/seaspray_tile_slow.lib $clock_pad $clock_spread_aim $clock_pad_delay]
+    puts "clock pads: $clock_pads"
+  }
+  if {$clock_pads > 0 || [dict get $misses setup]} { repair_timing -setup -setup_margin $eco_setup_margin }
+  if {$clock_pads > 0 || [dict get $misses hold]} { repair_timing -hold -hold_margin $eco_hold_margin }
   if {[dict get $misses limits]} {
     set upsized [upsize_limit_drivers 5]
     set mended [buffer_stuck_loads]
@@ -320,10 +345,16 @@ puts $handle "limit_loads_buffered $mended"
 puts $handle "router_cleanup_rounds $cleanup_rounds"
 puts $handle "routed_limit_misses $routed_limit_misses"
 puts $handle "routed_limit_rounds $routed_limit_rounds"
+puts $handle [format "clock_spread_before_ps %.1f" $clock_spread_before]
+puts $handle "clock_pads $clock_pads"
 puts $handle [format "router_violations %d" [router_violations $reports/eco_check.rpt]]
 puts $handle [format "wiring_faults %d" [check_wiring]]
 close $handle
 extracted_misses
+lassign [clock_spread $tile_views/seaspray_tile_slow.lib] latest earliest -
+set handle [open $reports/eco_area.txt a]
+puts $handle [format "clock_spread_ps %.1f" [expr {$latest - $earliest}]]
+close $handle
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $reports/eco_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $reports/eco_hold.txt
 report_timing_summary $reports/eco_area.txt

@@ -1,54 +1,21 @@
-# seaspray_top power grid: M8 and M9 mesh under the bumps, M6 and M7 straps down to
-# the tiles and the SRAMs, M5 straps and M1 and M2 rails for the top's own cells
+# seaspray_top power grid (flow/seaspray_top/grid.tcl) on the floorplan
 source flow/seaspray_top/setup.tcl
+source flow/seaspray_top/grid.tcl
 load_stage $build floorplan
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The platform gives M8 and M9 no resistance; these are the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-define_pdn_grid -name top -voltage_domains CORE -pins M9
-
-# Rails
-add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-
-# Straps
-# M5 and M6 at 10.8 um reach the rails and every tile strap, M7 at 21.6 um carries the
-# current down from the mesh, and M8 and M9 at 25.2 um lie under the bump array.
-lassign $m5_straps strap_width strap_spacing strap_pitch strap_offset
-add_pdn_stripe -grid top -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 21.6 -offset 4.0
-# Straps of 1 um and wider need 1 um between them on M8 and M9 over a long run.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.04 -pitch 25.2 -offset 6.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.04 -pitch 25.2 -offset 6.0
-
-add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M6}
-# pdngen's own V6 cuts stand 34 nm apart where the deck wants 45.
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid top -layers {M7 M8}
-# The default V8 arrays break the GDS wire rules; 0.114 um cuts pass.
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
-
-# Tiles: supply pins on M5, joined by the M6 straps that cross them
-define_pdn_grid -name tiles -voltage_domains CORE -macro -cells seaspray_tile -halo 0
-add_pdn_connect -grid tiles -layers {M5 M6}
-
-# SRAMs: supply pins on M4, joined by M5 straps over each macro
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x256 fakeregfile_128x64} -halo $macro_halo
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
-add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M6}
-
-pdngen
+# The floorplan keeps the south pins clear of the M5 straps by m5_straps.
+if {[lindex $m5_straps 2] != [lindex $grid_pitches 0]} {
+  error "m5_straps has the pitch [lindex $m5_straps 2], and grid_pitches [lindex $grid_pitches 0]"
+}
+top_grid {*}$grid_pitches
 check_power_grid -net VDD
 check_power_grid -net VSS
 

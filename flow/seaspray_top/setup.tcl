@@ -112,7 +112,14 @@ set pin_layer_vertical M5
 
 # The grid's M5 straps, VDD and VSS side by side at each pitch, which run down to the
 # south edge where the vertical pins lie: {width spacing pitch offset} in um
-set m5_straps {0.12 0.072 10.8 2.0}
+set m5_straps {0.12 0.072 5.4 2.0}
+# Pitches of the grid's M5, M6 and M7 straps (um). The grid of top_13 (10.8, 10.8 and
+# 21.6) dropped 3.4% at the hub in sign-off against 2%. The layout tool's own solver,
+# with the grid rebuilt on that layout's database (flow/checks/grid_trial.tcl, runs/
+# grid_trial.rst), read 4.3% at the slow corner with those pitches and 2.0% with these;
+# halving all three read 1.6%, but took so many M6 and M7 tracks from the broadcast
+# trees that its layout (top_15) missed setup by 37 ps with 34 router violations.
+set grid_pitches {5.4 7.2 14.4}
 
 # Routing
 set min_layer M2
