@@ -328,3 +328,12 @@ Not checked
 -----------
 
 The typical corner was not run. The tile's and the top's SPEF files hold the same values at every corner (one set of extraction rules), with couplings grounded, so crosstalk is not timed. The sessions ran one at a time (``FLAT_JOBS=1``), since each holds 16 GB. Two runs of the functional sessions at a2ff446 were stopped from outside (SIGTERM, then the kernel's out-of-memory kill) while a whole sign-off run shared the machine, so the functional figures are from cb64a5e. The route length is that of the top net at the tile's pin; the lengths of all top nets on the path, each counted whole, are in the reports for reference only. The keep-out marks follow the floorplan's band table, not a rule of distance.
+
+The layout of run top_16
+------------------------
+
+``make flat-timing-top FLAT_SESSIONS="func_slow" FLAT_JOBS=1`` at commit 83cd1ef ran the functional SS session alone on the routed top of run top_16 (932 s, 16.0 GB), beside the sign-off run; the other three sessions were not run, so the summary step failed on their missing reports, as it should. 2,648 drivers have no load. From ``flat_func_slow.txt``:
+
+* ``clk`` spreads 102.0 ps at SS across the compute domain, against 100 ps (top_13: 130.5 ps): the tiles' registers lie between 750.2 and 825.1 ps, the top's between 723.1 and 808.7 ps (earliest ``u_estimate.buffer_x[0][184]``), the SRAMs between 730.4 and 810.1 ps. The routed ECO's pads (186 on 157 leaf nets) took the spread down by 28.5 ps; the ECO's own estimate read 99.0 ps, 3 ps under this, so the miss remains, by 2 ps.
+* Setup -12.2 ps against the flat reference of the port budgets (``slope_valid`` into the ingress buffer), hold +17.9 ps at SS.
+* Stall and weight broadcast meet at every tile, by +81.7 ps (``u_tile_07``) and +93.7 ps (``u_tile_00``) at worst; hold from each tile into its own bank's SRAM at SS is +76.2 ps at worst (``u_tile_09``). The FF sessions, which decide hold, were not run.
