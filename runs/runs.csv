@@ -60,3 +60,9 @@ top_15,clock tree,-32.1,-361.3,3.3,,not routed,295663
 top_15,global route,-49.7,-530.6,9.5,0,not routed,296697
 top_15,detailed route,-37.8,-732.4,0.9,0,0,
 top_15,routed ECO,-37.2,-641.8,9.8,0,34,297025
+top_16,placement,-82.0,-736.9,-8.5,,not routed,293726
+top_16,clock tree,4.0,0.0,-80.8,,not routed,295835
+top_16,global route,-10.3,-10.3,-1.2,0,not routed,296562
+top_16,detailed route,-14.4,-97.0,-4.0,0,0,
+top_16,routed ECO,14.7,0.0,9.3,0,0,296997
+top_17,routed ECO,7.6,0.0,7.6,0,0,297014

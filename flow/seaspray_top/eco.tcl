@@ -222,8 +222,10 @@ set mended 0
 # flat timing of top_13 read clk from 718.1 to 848.6 ps at SS across the compute domain
 # (130.5 ps against 100), earliest at the slope wrappers' registers and latest in the
 # tiles. Leaf nets of the top's tree that come early get pads in front of their driver
-# (pad_routed_clock), here on the extracted wires, ahead of the repairs.
-set clock_spread_aim 95
+# (pad_routed_clock), here on the extracted wires, ahead of the repairs. With an aim of
+# 95 ps (run top_16) this estimate read 99.0 ps after the pads and flat timing 102.0, so
+# the aim is 90.
+set clock_spread_aim 90
 set clock_pad_delay 14
 lassign [clock_spread $tile_views/seaspray_tile_slow.lib] latest earliest -
 set clock_spread_before [expr {$latest - $earliest}]
@@ -304,17 +306,24 @@ if {$repaired} {
   check_placement
 }
 
-# Limit round on the routed wires: the route after the repairs can lengthen a wire past
+# Limit rounds on the routed wires: the route after the repairs can lengthen a wire past
 # its limit (in run top_10, u_tile_06/rhs_data[85] at 327.5 ps against 319.9 ps, a pin that
 # met its limit before the route), so the misses on the new wires get the same mending,
-# once, and their nets are routed again.
+# and their nets are routed again. A round's route can move other wires in turn (in run
+# top_16, one round left a stall tree net at 321.2 ps), so the rounds go on while misses
+# remain, three at most.
+set routed_limit_round_limit 3
 set routed_limit_rounds 0
 set routed_limit_misses 0
+set routed_limit_counts {}
 if {$repaired} {
-  set misses [extracted_misses]
-  set routed_limit_misses [dict get $misses limits]
-  if {$routed_limit_misses > 0} {
-    set routed_limit_rounds 1
+  for {set round 1} {$round <= $routed_limit_round_limit} {incr round} {
+    set misses [extracted_misses]
+    set count [dict get $misses limits]
+    if {$count == 0} break
+    if {$round == 1} { set routed_limit_misses $count }
+    lappend routed_limit_counts $count
+    set routed_limit_rounds $round
     set ::stuck_loads {}
     remove_fillers
     global_route -start_incremental
@@ -330,7 +339,7 @@ if {$repaired} {
     global_connect
     check_placement
     detailed_route -check_only -verbose 0 -output_drc $reports/eco_limit_round.rpt
-    puts "routed limit round: $routed_limit_misses misses, router violations after it [router_violations $reports/eco_limit_round.rpt]"
+    puts "routed limit round $round: $count misses, router violations after it [router_violations $reports/eco_limit_round.rpt]"
   }
 }
 
@@ -345,6 +354,7 @@ puts $handle "limit_loads_buffered $mended"
 puts $handle "router_cleanup_rounds $cleanup_rounds"
 puts $handle "routed_limit_misses $routed_limit_misses"
 puts $handle "routed_limit_rounds $routed_limit_rounds"
+puts $handle "routed_limit_misses_by_round [join $routed_limit_counts ,]"
 puts $handle [format "clock_spread_before_ps %.1f" $clock_spread_before]
 puts $handle "clock_pads $clock_pads"
 puts $handle [format "router_violations %d" [router_violations $reports/eco_check.rpt]]
