@@ -47,3 +47,14 @@ The worst slack of the broadcast paths at any tile on the final layout (``report
 The placed slack is worse than top_13's, on another path (the divider's magnitude, which meets after the clock tree), so placement alone still misses the 5% aim. The stall tree's slew miss comes after the ECO's one routed limit round; a second round would have mended it, and is not yet in the flow.
 
 ``seaspray_top_final.png`` is this run's final layout.
+
+Sign-off
+--------
+
+The sign-off command ran on this layout in two ``--only`` runs side by side from 19:10, from the checkout: the deck alone (``-j 5``, 2 hours 2 minutes) and every other check (``-j 6 --record``). A whole run of top_13 at six jobs, started at 17:36, was stopped by the out-of-memory killer at its own process (46 GB) and is not counted; a first start of it stopped on a full disk. Excerpts are in ``top_16_signoff.txt``.
+
+* Passed: lock, size, structure, design, equiv, rtl, bench (8 of 8), coverage, mutants (3 of 3), placement, gatesim (8 of 8), crossings (7 of 7), grid (7 of 7), power (4 of 4), parasitics and corners. The port buffers now pass: ``port_buffers`` is no longer among electrical's misses.
+* Slack, 34 of 36: setup met in every mode and corner, worst +17.0 ps at SS in the functional mode (``slope_last`` into the ingress); hold misses by 1.9 ps at FF in both modes, on one endpoint, ``slope_data[57]`` into ``u_ingress.buffer_entry[1][249]``, where the flow read +9.3 ps at its fast corner. The input budgets make the flow's hold 11 ps kinder than sign-off's on this path (top_13: flow +9.9, sign-off +0.7).
+* Electrical, 7 of 13: six slews over 320 ps at SS in both modes, worst ``_073233_/A1`` and ``_074173_/B2`` at 331.6 ps, then ``rebuffer28458/A`` (325.5), ``broadcast_stall_leaf_00_1/A`` (325.1), ``broadcast_rhs_data_169_bus_south_2/A`` (324.7) and ``remap51419/C`` (321.2); ``broadcast_stall_leaf_00_1/A`` also at TT (323.1) and FF (330.7). The flow's final report had only the stall tree pin over (321.2 ps), and the ECO had brought the rest under 310 ps, so sign-off's slews run 3 to 7% above the flow's on these nets; the cause is not yet studied.
+* Deck: fails on M4.S.2 (1,028 judged markers) and M4.W.5 (4), both tool rows: ``drc_recheck.py`` finds none of the 1,126 M4.S.2 and 904 M4.W.5 markers of the window reports in final.gds, and each of 15 tested in its window file. The V1.S.3 marker of top_13 is gone, so its row was removed. The deck ran on 1,296 of the die's 6,480 windows, as the command draws them.
+* No result at this record's writing: routing, ir, lvs, clocks, sdc, constrained, exceptions, macros, levels, goals, faults and record, still running.
