@@ -58,4 +58,5 @@ The sign-off command ran on this layout in two ``--only`` runs side by side from
 * Electrical, 7 of 13: six slews over 320 ps at SS in both modes, worst ``_073233_/A1`` and ``_074173_/B2`` at 331.6 ps, then ``rebuffer28458/A`` (325.5), ``broadcast_stall_leaf_00_1/A`` (325.1), ``broadcast_rhs_data_169_bus_south_2/A`` (324.7) and ``remap51419/C`` (321.2); ``broadcast_stall_leaf_00_1/A`` also at TT (323.1) and FF (330.7). The flow's final report had only the stall tree pin over (321.2 ps), and the ECO had brought the rest under 310 ps, so sign-off's slews run 3 to 7% above the flow's on these nets; the cause is not yet studied.
 * Deck: fails on M4.S.2 (1,028 judged markers) and M4.W.5 (4), both tool rows: ``drc_recheck.py`` finds none of the 1,126 M4.S.2 and 904 M4.W.5 markers of the window reports in final.gds, and each of 15 tested in its window file. The V1.S.3 marker of top_13 is gone, so its row was removed. The deck ran on 1,296 of the die's 6,480 windows, as the command draws them.
 * IR drop, 0 of 2: 2.78% on VDD at ``u_tile_12`` (819.2, 69.7 um) and 2.84% on VSS at ``u_tile_13`` (642.1, 69.7 um), against 2% (8,441 s into the run). The hub, where top_13 read 3.37%, no longer holds the worst; the south row of tiles does, whose M5 supply pins the top reaches by its M6 straps. The layout tool's solver (runs/grid_trial.rst) read 1.97% for this grid and put its worst at the hub, so it prices the tiles' current lower than sign-off, which takes each tile's power from its own run (25.5 mW). An estimate, with the SRAMs' power from their views.
-* No result at this record's writing: routing, lvs, clocks, sdc, constrained, exceptions, macros, levels, goals, faults and record, still running.
+* Passed later in the same run (by 21:57): constrained (19 of 19), clocks (16 of 16), exceptions (3 of 3), sdc (21 of 21), lvs (7 of 7: no short, no open in the GDS's trace) and macros (19 of 19).
+* No result at this record's writing: routing, levels, goals, faults and record, still running.
