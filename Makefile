@@ -158,13 +158,15 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 
 # Skew of clk across the compute domain, tiles' insertion delay included; fails over 100 ps
 # Trial of the power grid with other strap pitches on a finished top database, with the
-# layout tool's own static drop solver: make grid-trial-top GRID_NAME=N GRID_PITCHES="M5 M6 M7"
+# layout tool's own static drop solver: make grid-trial-top GRID_NAME=N GRID_PITCHES="M5 M6 M7 M8/M9"
 GRID_STAGE = final
-GRID_PITCHES = 5.4 7.2 14.4
+GRID_PITCHES = 5.4 7.2 14.4 25.2
 GRID_NAME = trial
+# Macros' power in mW, by master, for the solver (the tile's timing view has none)
+GRID_MACRO_MW =
 grid-trial-top:
 	mkdir -p $(TOP)/grid_trial/$(GRID_NAME)
-	$(call layout_with,GRID_STAGE=$(GRID_STAGE) GRID_PITCHES="$(GRID_PITCHES)" GRID_OUT=$(TOP)/grid_trial/$(GRID_NAME),flow/checks/grid_trial.tcl,$(TOP)/grid_trial/$(GRID_NAME)/trial.log)
+	$(call layout_with,GRID_STAGE=$(GRID_STAGE) GRID_PITCHES="$(GRID_PITCHES)" GRID_OUT=$(TOP)/grid_trial/$(GRID_NAME) GRID_MACRO_MW="$(GRID_MACRO_MW)",flow/checks/grid_trial.tcl,$(TOP)/grid_trial/$(GRID_NAME)/trial.log)
 	$(PYTHON_EXE) flow/checks/grid_map.py $(TOP)/grid_trial/$(GRID_NAME)/vdd.csv 0.7 > $(TOP)/grid_trial/$(GRID_NAME)/map.txt
 	rm -f $(TOP)/grid_trial/$(GRID_NAME)/vdd.csv
 	head -1 $(TOP)/grid_trial/$(GRID_NAME)/map.txt

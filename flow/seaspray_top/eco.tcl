@@ -30,13 +30,33 @@ set eco_hold_floor 8
 # repaired to a margin of 30 ps.
 set eco_setup_margin 30
 # Sign-off's extraction of top_13 read u_tile_11/rhs_data[50] at 321 ps where this stage
-# read it within the cells' 320 ps limit, so slews are mended here to 3% below it.
-set eco_max_slew 310
+# read it within the cells' 320 ps limit, so slews were mended to 3% below it (310 ps).
+# Sign-off of top_16 then read six nets at 321 to 331.6 ps that this stage held under
+# 310 ps, up to 7% above its figures, so slews are mended to 290 ps, 9% below the limit.
+set eco_max_slew 290
+# Sign-off of top_16 read hold on slope_data[57] into the ingress buffer at -1.9 ps at the
+# fast corner, where this stage and the final one read +9.3 ps: on paths from the input
+# ports sign-off runs 11 ps below the flow. The inputs' least delay is therefore taken
+# 15 ps earlier while the ECO judges and repairs hold, and the SDC's own budgets are read
+# again for the stage's reports.
+set eco_input_hold_margin 15
+proc tighten_input_hold {margin} {
+  set clk_inputs [get_ports {slope_valid slope_data* slope_last est_ready frame_start}]
+  set hclk_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hready hwdata*}]
+  for {set chain 0} {$chain < 15} {incr chain} {
+    lappend clk_inputs [get_ports "scan_in\[$chain\]"]
+  }
+  lappend hclk_inputs [get_ports {scan_in[15]}]
+  set_input_delay {*}$::outside_clk -min [expr {-$margin}] $clk_inputs
+  set_input_delay {*}$::outside_hclk -min [expr {-$margin}] $hclk_inputs
+  return [expr {[llength $clk_inputs] + [llength $hclk_inputs]}]
+}
 proc extracted_misses {} {
   global platform sdc_func eco_hold_floor
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   read_sdc $sdc_func
   set_max_transition $::eco_max_slew [current_design]
+  tighten_input_hold $::eco_input_hold_margin
   dict create \
     setup [expr {[worst_slack -max -corner slow] < $::eco_setup_margin}] \
     hold [expr {[worst_slack -min -corner fast] < $eco_hold_floor}] \
@@ -361,6 +381,8 @@ puts $handle [format "router_violations %d" [router_violations $reports/eco_chec
 puts $handle [format "wiring_faults %d" [check_wiring]]
 close $handle
 extracted_misses
+# The reports below read the SDC's own input budgets.
+read_sdc $sdc_func
 lassign [clock_spread $tile_views/seaspray_tile_slow.lib] latest earliest -
 set handle [open $reports/eco_area.txt a]
 puts $handle [format "clock_spread_ps %.1f" [expr {$latest - $earliest}]]

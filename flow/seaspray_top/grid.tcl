@@ -1,8 +1,8 @@
 # seaspray_top power grid, as one procedure: M8 and M9 mesh under the bumps, M6 and M7
 # straps down to the tiles and the SRAMs, M5 straps and M1 and M2 rails for the top's own
-# cells. The pitches of M5, M6 and M7 are its arguments, so that a trial can rebuild the
-# grid with others (flow/checks/grid_trial.tcl).
-proc top_grid {m5_pitch m6_pitch m7_pitch} {
+# cells. The pitches of M5, M6, M7 and of the M8 and M9 mesh are its arguments, so that a
+# trial can rebuild the grid with others (flow/checks/grid_trial.tcl).
+proc top_grid {m5_pitch m6_pitch m7_pitch m89_pitch} {
   global m5_straps macro_halo
   set_voltage_domain -name CORE -power VDD -ground VSS
   define_pdn_grid -name top -voltage_domains CORE -pins M9
@@ -16,9 +16,10 @@ proc top_grid {m5_pitch m6_pitch m7_pitch} {
   add_pdn_stripe -grid top -layer M5 -width $strap_width -spacing $strap_spacing -pitch $m5_pitch -offset $strap_offset
   add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 2.0
   add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch $m7_pitch -offset 4.0
-  # Straps of 1 um and wider need 1 um between them on M8 and M9 over a long run.
-  add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.04 -pitch 25.2 -offset 6.0
-  add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.04 -pitch 25.2 -offset 6.0
+  # Straps of 1 um and wider need 1 um between them on M8 and M9 over a long run. No
+  # signal runs above M7, so the mesh's pitch costs no routing track.
+  add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.04 -pitch $m89_pitch -offset 6.0
+  add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.04 -pitch $m89_pitch -offset 6.0
 
   add_pdn_connect -grid top -layers {M1 M2}
   add_pdn_connect -grid top -layers {M2 M5}

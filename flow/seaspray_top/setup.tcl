@@ -119,7 +119,13 @@ set m5_straps {0.12 0.072 5.4 2.0}
 # grid_trial.rst), read 4.3% at the slow corner with those pitches and 2.0% with these;
 # halving all three read 1.6%, but took so many M6 and M7 tracks from the broadcast
 # trees that its layout (top_15) missed setup by 37 ps with 34 router violations.
-set grid_pitches {5.4 7.2 14.4}
+# With these, sign-off of top_16 read 2.78% on VDD and 2.84% on VSS at the centres of
+# the south row of tiles (25.5 mW each, from the tile's own run): a tile's current climbs
+# from its M5 pins through the M6 and M7 straps to the M8 and M9 mesh, along up to half
+# the mesh's pitch on M7 and on M8. M8 and M9 carry no signal, so the mesh goes from
+# 25.2 to 12.6 um at no cost in tracks, which quarters the drop along those two runs.
+# The fourth figure is that mesh's pitch.
+set grid_pitches {5.4 7.2 14.4 12.6}
 
 # Routing
 set min_layer M2
