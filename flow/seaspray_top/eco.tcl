@@ -182,6 +182,40 @@ proc upsize_limit_drivers {rounds} {
 # one, which legalization then moves onto a row.
 set stuck_loads {}
 set mend_buffer BUFx12f_ASAP7_75t_L
+set mend_aims {}
+# Distance in um from each mend buffer's aimed place to where legalization put it; each
+# one over 30 um is listed in the log, and the largest goes into the stage's report.
+set mend_move_limit 30
+set mend_worst_move 0
+proc mend_moves {} {
+  set block [ord::get_db_block]
+  set worst 0
+  foreach aim $::mend_aims {
+    lassign $aim name x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "mend buffer $name is gone" }
+    set box [$inst getBBox]
+    set moved [expr {(abs([$box xMin] / 1000.0 - $x) + abs([$box yMin] / 1000.0 - $y))}]
+    if {$moved > $worst} { set worst $moved }
+    if {$moved > $::mend_move_limit} {
+      puts [format "mend buffer %s stands %.1f um from its aim (%.1f, %.1f)" $name $moved $x $y]
+    }
+  }
+  if {$worst > $::mend_worst_move} { set ::mend_worst_move $worst }
+  return $worst
+}
+# free_repair_buffers takes every numbered buffer out of the unit groups; the mend
+# buffers go back into their load's group.
+proc regroup_mends {} {
+  set block [ord::get_db_block]
+  foreach aim $::mend_aims {
+    lassign $aim name - - group_name
+    if {$group_name eq ""} continue
+    set group [$block findGroup $group_name]
+    set inst [$block findInst $name]
+    if {[$inst getGroup] eq "NULL"} { $group addInst $inst }
+  }
+}
 proc buffer_stuck_loads {} {
   set block [ord::get_db_block]
   set inserted 0
@@ -218,6 +252,18 @@ proc buffer_stuck_loads {} {
       set_dont_touch $sta_net
       set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]
     }
+    # The buffer joins its load's unit group, so that it may stand inside the unit's
+    # fence. Outside the group, legalization pushed such buffers out of the fence: in run
+    # top_18a, buffers aimed into the slope unit's region at (93.7, 130.7) landed up to
+    # 450 um away, and the slew at the last of them reached 441 ps.
+    set db_buffer [$block findInst [get_name $buffer]]
+    set group [$inst getGroup]
+    set group_name ""
+    if {$group ne "NULL"} {
+      $group addInst $db_buffer
+      set group_name [$group getName]
+    }
+    lappend ::mend_aims [list [get_name $buffer] $x $y $group_name]
     puts [format "limit pin %s: buffer %s at (%.1f, %.1f), %.0f%% along the wire from %s" \
       $name [get_name $buffer] $x $y [expr {100 * $share}] [[$driver getInst] getName]]
     incr inserted
@@ -268,7 +314,9 @@ if {$pad_clock || [dict get $misses setup] || [dict get $misses hold] || [dict g
     set mended [buffer_stuck_loads]
   }
   puts "repair buffers freed from the unit groups: [free_repair_buffers]"
+  regroup_mends
   detailed_placement
+  puts [format "mend buffers: worst move %.1f um" [mend_moves]]
   refirm_grown
   check_placement
   global_route -end_incremental
@@ -350,7 +398,9 @@ if {$repaired} {
     incr upsized [upsize_limit_drivers 2]
     incr mended [buffer_stuck_loads]
     puts "repair buffers freed from the unit groups: [free_repair_buffers]"
+    regroup_mends
     detailed_placement
+    puts [format "mend buffers: worst move %.1f um" [mend_moves]]
     refirm_grown
     check_placement
     global_route -end_incremental
@@ -375,6 +425,7 @@ puts $handle "router_cleanup_rounds $cleanup_rounds"
 puts $handle "routed_limit_misses $routed_limit_misses"
 puts $handle "routed_limit_rounds $routed_limit_rounds"
 puts $handle "routed_limit_misses_by_round [join $routed_limit_counts ,]"
+puts $handle [format "mend_worst_move_um %.1f" $mend_worst_move]
 puts $handle [format "clock_spread_before_ps %.1f" $clock_spread_before]
 puts $handle "clock_pads $clock_pads"
 puts $handle [format "router_violations %d" [router_violations $reports/eco_check.rpt]]
