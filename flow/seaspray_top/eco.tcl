@@ -278,6 +278,10 @@ proc buffer_stuck_loads {} {
 # for 48 limit misses, and the router's violations went from 3,030 to 6,156. The driver
 # of each net that misses grows instead (upsize_limit_drivers).
 set eco_hold_margin 10
+# Hold repair keeps this much setup slack in hand. Without it, on run top_18's route the
+# input paths' earlier least delay (eco_input_hold_margin) drew six hold buffers into
+# slope_data[21]'s path to the ingress buffer, and setup ended at -9.2 ps.
+set eco_hold_setup_guard 20
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set repaired 0
 set upsized 0
@@ -308,7 +312,9 @@ if {$pad_clock || [dict get $misses setup] || [dict get $misses hold] || [dict g
     puts "clock pads: $clock_pads"
   }
   if {$clock_pads > 0 || [dict get $misses setup]} { repair_timing -setup -setup_margin $eco_setup_margin }
-  if {$clock_pads > 0 || [dict get $misses hold]} { repair_timing -hold -hold_margin $eco_hold_margin }
+  if {$clock_pads > 0 || [dict get $misses hold]} {
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_guard
+  }
   if {[dict get $misses limits]} {
     set upsized [upsize_limit_drivers 5]
     set mended [buffer_stuck_loads]
