@@ -1,6 +1,9 @@
 # SEASPRAY-CGR tile partition, as implemented
 include = "signoff/seaspray_tile.limits.toml"
 design = "designs/seaspray_tile.json"
+# The workload on the final netlist gave no verdict within the default 40 minutes while
+# the top's flow and sign-off ran beside it, so every time-out is doubled.
+patience = 2
 
 [files]
 synth = "build/synth/seaspray_tile/seaspray_tile.v"
