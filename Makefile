@@ -160,7 +160,7 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 # Trial of the power grid with other strap pitches on a finished top database, with the
 # layout tool's own static drop solver: make grid-trial-top GRID_NAME=N GRID_PITCHES="M5 M6 M7 M8/M9"
 GRID_STAGE = final
-GRID_PITCHES = 5.4 7.2 14.4 25.2
+GRID_PITCHES = 5.4 7.2 14.4 12.6
 GRID_NAME = trial
 # Macros' power in mW, by master, for the solver (the tile's timing view has none)
 GRID_MACRO_MW =

@@ -96,3 +96,31 @@ and of the chosen grid (5.4, 7.2 and 14.4 um):
      40   2   1   0   1   4   2   .   1   4   5   .   2   .   4   1   .   2   6   3   .   1   .   1
       0   1   7   2   6   2   2   0   0   2   3   0   1   0   2   2   0   0   2   1   0   0   0   0
           0   4   8  12  16  20  24  28  32  36  40  44  48  52  56  60  64  68  72  76  80  84  88   (x in tens of um)
+
+Trials with the macros' power (2026-12-23)
+------------------------------------------
+
+Sign-off of top_16 put the worst drop at the centres of the south row of tiles, which the trials above could not show: the tile's timing view carries no power, so this solver saw the tiles draw next to nothing. ``GRID_MACRO_MW`` now gives each instance of a named macro a power of its own (``set_pdnsim_inst_power``), and ``GRID_PITCHES`` takes a fourth figure, the pitch of the M8 and M9 mesh. Four trials ran on run top_18's routed database (top_16's route) with the tile at 25.5 mW (its sign-off power) and the SRAMs at the specification's 2.5, 4.0 and 1.5 mW, two threads each, 22:48 to 22:50 on 2026-12-23:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pitches M5, M6, M7, M8/M9 (um)
+     - Worst drop
+     - Where
+   * - 5.4, 7.2, 14.4, 25.2 (top_16)
+     - 51.0 mV, 7.28%
+     - ``u_tile_10``, at its centre (642.2, 197.4)
+   * - 5.4, 7.2, 14.4, 12.6
+     - 49.5 mV, 7.08%
+     - ``u_tile_10``
+   * - 5.4, 7.2, 14.4, 8.4
+     - 49.5 mV, 7.07%
+     - ``u_tile_10``
+   * - 5.4, 7.2, 7.2, 25.2
+     - 50.0 mV, 7.15%
+     - ``u_tile_10``
+
+Every tile read 48 to 51 mV in its 40 um square and the top's own cells around it under 10 mV, whatever the straps above. That fits a solver that takes a macro's power in at one point of its supply pins, so that the figure is the spreading from that point; how it spreads a macro's power was not looked into. Either way the figure hardly moves with the grid's pitches. These trials therefore cannot judge the tiles' drop, and the M8 and M9 mesh of run top_19 (12.6 um) was chosen by reasoning on the path of a tile's current (runs/top_19.rst), to be judged by sign-off.
+
+Bad inputs: an odd count of ``GRID_MACRO_MW`` figures stops the trial before it loads the database (``GRID_MACRO_MW needs pairs of a master and mW``), and a master with no instance stops it after (``GRID_MACRO_MW names seaspray_tiles, which has no instance``); both were run on 2026-12-24.

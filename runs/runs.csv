@@ -66,3 +66,9 @@ top_16,global route,-10.3,-10.3,-1.2,0,not routed,296562
 top_16,detailed route,-14.4,-97.0,-4.0,0,0,
 top_16,routed ECO,14.7,0.0,9.3,0,0,296997
 top_17,routed ECO,7.6,0.0,7.6,0,0,297014
+top_18,routed ECO,14.2,0.0,7.1,0,0,297045
+top_19,placement,-82.6,-722.9,-8.1,,not routed,293726
+top_19,clock tree,-7.6,-17.9,-2.0,,not routed,295908
+top_19,global route,-31.6,-222.7,5.6,0,not routed,296876
+top_19,detailed route,-22.5,-666.6,-3.6,0,0,
+top_19,routed ECO,-3.4,-5.6,7.6,0,0,297259

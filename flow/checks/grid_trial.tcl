@@ -12,6 +12,8 @@ foreach name {GRID_STAGE GRID_PITCHES GRID_OUT} {
 }
 set pitches $::env(GRID_PITCHES)
 if {[llength $pitches] != 4} { error "GRID_PITCHES needs four pitches, not '$pitches'" }
+set macro_mw [expr {[info exists ::env(GRID_MACRO_MW)] ? $::env(GRID_MACRO_MW) : ""}]
+if {[llength $macro_mw] % 2} { error "GRID_MACRO_MW needs pairs of a master and mW, not '$macro_mw'" }
 load_stage $build $::env(GRID_STAGE)
 set_layout_rules
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -31,7 +33,6 @@ top_grid {*}$pitches
 # instance of it (the tile's timing view carries no power, so without it the solver sees
 # the tiles draw next to nothing).
 if {[info exists ::env(GRID_MACRO_MW)] && $::env(GRID_MACRO_MW) ne ""} {
-  if {[llength $::env(GRID_MACRO_MW)] % 2} { error "GRID_MACRO_MW needs pairs of a master and mW, not '$::env(GRID_MACRO_MW)'" }
   set given 0
   foreach {master milliwatts} $::env(GRID_MACRO_MW) {
     set found 0
