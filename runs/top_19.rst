@@ -52,3 +52,12 @@ Sign-off
 --------
 
 Started 00:34 on 2026-12-24, in two --only runs side by side (``--only drc -j 5`` and every other check with ``-j 5 --record``), with the tile's whole sign-off rerun beside them (the tile's earlier run on this machine stopped its power and IR checks at the 40 minute limit of the workload while the top's flows ran beside it).
+
+Results as of 04:00 on 2026-12-24, when the project landed with the rest run still going (excerpts in ``top_19_signoff.txt``):
+
+* tile: whole run, SIGNOFF PASS, 27 checks, 00:32 to 02:56, with the figures of tile_5 (the record check found each within 2% of runs/signoff.csv); excerpt in ``tile_6_signoff.txt``.
+* slack: every timing item passes in both modes at SS, TT and FF. Setup +6.1 ps at SS in the functional session (``slope_last`` into ``u_ingress.buffer_entry[1][94]``; the flow read -3.4 ps on that endpoint), hold +7.6 ps at FF (the flow read +7.6 ps) and +22.5 ps at SS. The check's one failing item is signoff/pending's stale slack row, now removed. The input hold margin of the ECO thus cured top_16's -1.9 ps, and sign-off read setup 9.5 ps above the flow here.
+* electrical: 7 of 13 items; only ``_072614_/A1`` and ``_074022_/B2`` miss, 332.2 ps at SS (330.0 TT, 329.5 FF) against 320 ps, in both modes (the net across the slope fence above; the flow read 341 ps). Every other pin meets the limit, so the 290 ps mending aim holds sign-off's higher readings (top_16: six pins).
+* drc (alone, ``-j 5``, 00:34 to 03:52, 1,296 of 6,480 windows): no rule fails but the two tool rows, M4.S.2 with 1,044 markers and M4.W.5 with 4, whose first places are those of top_16 ((143.90, 147.76) and (530.41, 354.49) um); the denser M8 and M9 mesh and its V7 and V8 arrays brought no new rule. The project's recheck (``flow/checks/drc_recheck.py``) was not run on these window files.
+* passed: lock, size, structure, design, equiv, rtl, bench (41 s), coverage, mutants, gatesim, crossings, placement, lvs, parasitics, corners, exceptions, clocks (16 of 16), constrained (19 of 19), sdc (21 of 21).
+* no result at landing: power, ir, routing, grid, macros, levels, goals, faults and record. Power, which ran in 1.5 hours on top_16, had not ended after 3.4 hours here beside the deck, the tile's run and CI; so the IR drop of the new mesh, the reason for this run, is not yet measured.
