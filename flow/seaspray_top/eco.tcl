@@ -112,6 +112,28 @@ proc next_drive {master} {
   return $best
 }
 
+# Manhattan distance in um between two pins' places
+proc pin_distance_um {from to} {
+  set block [ord::get_db_block]
+  set places {}
+  foreach pin [list $from $to] {
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "pin '$name' names no instance" }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} { error "pin '$name' is not a pin of [$inst getName]" }
+    lassign [$iterm getAvgXY] - x y
+    lappend places $x $y
+  }
+  lassign $places x0 y0 x1 y1
+  return [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
+}
+# In run top_19, the routed limit rounds grew load_slew41471 (driving 186 um across the
+# slope unit's fence) three times to BUFx24, and its two loads still read 341 ps here and
+# 332 ps at sign-off. A load further than this from its driver gets a buffer at once.
+set mend_wire_um 150
+
 # Each round grows the driver of every net with a limit miss by one size, the planned
 # trees' buffers too (they keep their place and their dont_touch). Misses whose driver is
 # a port, a block or the largest size stay and are listed.
@@ -143,6 +165,16 @@ proc upsize_limit_drivers {rounds} {
       }
       set inst [get_cells -of_objects $driver]
       set inst_name [get_name $inst]
+      # A load far along its wire is buffered at once: growing the driver does not mend
+      # a slew that the wire makes.
+      if {[get_property $pin direction] eq "input"} {
+        set wire [pin_distance_um $driver $pin]
+        if {$wire > $::mend_wire_um} {
+          lappend stuck [format "%s (%.0f um from driver %s)" $name $wire $inst_name]
+          if {[lsearch -exact $::stuck_loads $name] < 0} { lappend ::stuck_loads $name }
+          continue
+        }
+      }
       if {[lsearch -exact $grown $inst_name] >= 0} continue
       set master [get_name [lindex [get_lib_cells -of_objects $inst] 0]]
       set bigger [next_drive $master]
@@ -216,6 +248,22 @@ proc regroup_mends {} {
     if {[$inst getGroup] eq "NULL"} { $group addInst $inst }
   }
 }
+# The group of the fence that holds a place in um, or NULL
+proc fence_group_at {x y} {
+  set block [ord::get_db_block]
+  set dbu_x [expr {round($x * 1000)}]
+  set dbu_y [expr {round($y * 1000)}]
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$dbu_x >= [$box xMin] && $dbu_x <= [$box xMax] && $dbu_y >= [$box yMin] && $dbu_y <= [$box yMax]} {
+        set groups [$region getGroups]
+        if {[llength $groups] != 1} { error "fence [$region getName] has [llength $groups] groups" }
+        return [lindex $groups 0]
+      }
+    }
+  }
+  return NULL
+}
 proc buffer_stuck_loads {} {
   set block [ord::get_db_block]
   set inserted 0
@@ -252,12 +300,15 @@ proc buffer_stuck_loads {} {
       set_dont_touch $sta_net
       set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]
     }
-    # The buffer joins its load's unit group, so that it may stand inside the unit's
-    # fence. Outside the group, legalization pushed such buffers out of the fence: in run
-    # top_18a, buffers aimed into the slope unit's region at (93.7, 130.7) landed up to
-    # 450 um away, and the slew at the last of them reached 441 ps.
+    # The buffer joins the group of the unit whose fence holds its aimed place, so that
+    # legalization keeps it there; an aim outside every fence joins no group. Outside the
+    # group, legalization pushes a buffer out of the fence: in run top_18a, buffers aimed
+    # into the slope unit's fence at (93.7, 130.7) landed up to 450 um away, and the slew
+    # at the last of them reached 441 ps. In run top_19 the load's own group was taken,
+    # and mend buffers for loads east of the slope fence, aimed 25 um into it, stood at
+    # its west edge.
     set db_buffer [$block findInst [get_name $buffer]]
-    set group [$inst getGroup]
+    set group [fence_group_at $x $y]
     set group_name ""
     if {$group ne "NULL"} {
       $group addInst $db_buffer
