@@ -72,3 +72,4 @@ top_19,clock tree,-7.6,-17.9,-2.0,,not routed,295908
 top_19,global route,-31.6,-222.7,5.6,0,not routed,296876
 top_19,detailed route,-22.5,-666.6,-3.6,0,0,
 top_19,routed ECO,-3.4,-5.6,7.6,0,0,297259
+top_20,routed ECO,-3.1,-4.6,8.0,0,0,297261

@@ -1,0 +1,32 @@
+Top run 20: the routed ECO of commit 6ecf345 on top_19's route
+===============================================================
+
+Top_19's sign-off left two slews at 332.2 ps, the two loads of ``load_slew41471``, which the routed limit rounds had grown three times to BUFx24 while the net crossed the slope unit's fence (186 um) with no repeater. Two changes to ``flow/seaspray_top/eco.tcl`` (commit 6ecf345):
+
+* a load more than 150 um (``mend_wire_um``) from its driver gets a mend buffer at once, instead of a larger driver;
+* a mend buffer joins the group of the fence that holds its aimed place (none if the aim lies outside every fence), in place of its load's group. In top_19, mend buffers for loads east of the slope fence, aimed 25 um into it, had stood at its west edge.
+
+The ECO, the final stage and the GDS ran in a work tree on a copy of top_19's route (eight threads, 2026-12-24 04:33 to 04:56); everything up to the route is top_19's. Figures are the flow's own, with the SRAMs' typical-only views: estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, slow (ps)
+     - Hold WNS, fast (ps)
+     - Other
+   * - routed ECO and final
+     - -3.1
+     - +8.0
+     - TNS -4.6 ps, two endpoints, the same slope input paths as top_19 (``slope_valid`` to ``u_ingress.buffer_entry[1][94]`` -3.15, ``buffer_entry[0][59]`` -1.46); 0 limit misses at the 290 ps aim; 24 limit drivers grown (top_19: 81) and 38 loads buffered (19), worst mend buffer move 53.2 um; one routed limit round (3 misses; top_19: three rounds, 6, 2 and 2); clock spread 123.3 ps before the pads, 177 pads, 91.1 ps after (the ECO's estimate); 0 router violations; area 297,261 um2
+
+In the first limit rounds the far loads east of the slope fence got their buffers inside it: ``load_slew42038/A`` at (94.4, 140.3), ``_074140_/B2`` and ``_073168_/B2`` at (103, 137), each within 30 um of its aim. After the route, ``load_slew42071/A`` (189 um from its driver) and ``load_slew42102/A`` (180 um) were buffered at once. The net of top_19's two misses, ``net41471``, was not among the misses this time: its driver stays a BUFx6f at x = 8.2 um and the flow read its loads under 290 ps, with no repeater on the net.
+
+Broadcast paths on the final layout (the flow's figures): stall +97.6 ps, weight +89.8 ps (both ``u_tile_00``), rhs\_ +92.5 ps (``u_tile_07``), bank wrappers +78.0 ps (``u_bank_01``).
+
+Its final picture is ``top_20_final.png``.
+
+Placement trial: gates with their registers' fence
+--------------------------------------------------
+
+The slope reader's read multiplexer (AO32 gates between ``u_slope_N.reader_rdata`` and ``u_reader.beat_data``) stands in the 12 um strip between the die's west edge and the slope fence, since gates carry no unit name and placement keeps them out of every fence. A trial in a work tree (floorplan, grid and placement at four threads, 05:05 to 05:12) let each gate join a group when every grouped cell on its nets of at most 8 pins was of that group, in up to six rounds, for the slope group only. 10,321 gates joined. The fence, 61,322 um2 free beside its macros, held 2.0% of cells before and 3.6% after. Placement then read -368.6 ps (top_19: -82.6 ps): the gates spread over the 439 um tall fence, and the read multiplexer's selects (``u_reader.data_rotate[0]`` to ``beat_data[188]``, -335.8 ps) and ``slope_last`` into ``u_ingress.slope_ready`` (-368.6 ps) crossed it on long buffer chains. The multiplexer is more compact in the strip than spread through the fence, so the trial was not kept. Its change to the flow is kept as a patch, ``top_20_gate_join.diff`` (``git apply`` on commit 6ecf345, then the floorplan, grid and placement stages).
