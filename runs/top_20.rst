@@ -29,9 +29,9 @@ Its final picture is ``top_20_final.png``.
 Placement trial: gates with their registers' fence
 --------------------------------------------------
 
-The slope reader's read multiplexer (AO32 gates between ``u_slope_N.reader_rdata`` and ``u_reader.beat_data``) stands in the 12 um strip between the die's west edge and the slope fence, since gates carry no unit name and placement keeps them out of every fence. A trial in a work tree (floorplan, grid and placement at four threads, 05:05 to 05:12) let each gate join a group when every grouped cell on its nets of at most 8 pins was of that group, in up to six rounds, for the slope group only. 10,321 gates joined. The fence, 61,322 um2 free beside its macros, held 2.0% of cells before and 3.6% after. Placement then read -368.6 ps (top_19: -82.6 ps): the gates spread over the 439 um tall fence, and the read multiplexer's selects (``u_reader.data_rotate[0]`` to ``beat_data[188]``, -335.8 ps) and ``slope_last`` into ``u_ingress.slope_ready`` (-368.6 ps) crossed it on long buffer chains. The multiplexer is more compact in the strip than spread through the fence, so the trial was not kept. Its change to the flow is kept as a patch, ``top_20_gate_join.diff`` (``git apply`` on commit 6ecf345, then the floorplan, grid and placement stages).
+The slope reader's read multiplexer (AO32 gates between ``u_slope_N.reader_rdata`` and ``u_reader.beat_data``) stands in the 12 um strip between the die's west edge and the slope fence, since gates carry no unit name and placement keeps them out of every fence. A trial in a work tree (floorplan, grid and placement at four threads, 05:05 to 05:08) let each gate join a group when every grouped cell on its nets of at most 8 pins was of that group, in up to six rounds, for the slope group only. 10,321 gates joined. The fence, 61,322 um2 free beside its macros, held 2.0% of cells before and 3.6% after. Placement then read -368.6 ps (top_19: -82.6 ps): the gates spread over the 439 um tall fence, and the read multiplexer's selects (``u_reader.data_rotate[0]`` to ``beat_data[188]``, -335.8 ps) and ``slope_last`` into ``u_ingress.slope_ready`` (-368.6 ps) crossed it on long buffer chains. The multiplexer is more compact in the strip than spread through the fence, so the trial was not kept. Its change to the flow is kept as a patch, ``top_20_gate_join.diff`` (``git apply`` on commit 6ecf345, then the floorplan, grid and placement stages).
 
 Placement trial: the divider's magnitudes without a carry chain
 ----------------------------------------------------------------
 
-Top_19's placed setup miss (-82.6 ps) is ``u_step.u_reduce.sum[0]`` into ``u_step.u_divider.denominator_magnitude[62]``: synthesis built ``-operand`` as a chain of 22 AND gates for the carry. A trial in a work tree wrote each magnitude as the operand with every bit above its lowest set bit inverted, that test being a prefix OR in six levels (a function in ``rtl/seaspray_divider.sv``; equal to the old expression for every 64-bit input, the most negative one included, by construction, not yet by proof). Synthesis, floorplan, grid and placement ran at four threads (05:33 to 05:40). Synthesis gave 48,564 cells (top_19: 48,965), and its latest path moved to the reduction's adder (6 ps to spare by its estimate). The divider left the placed report's worst paths, but placement read -119.9 ps: the slope reader's select ``u_reader.data_half`` into ``beat_data[205]``, through its fan-out buffers and the one-cycle rotation of 512 bits (AO32 stages), ten endpoints under -58 ps. On top_19 the same rotation placed at -74.0 ps. The placement of that multiplexer, and so the placed figure, moves by tens of ps with any change of the netlist; the rotation in one cycle from the wrappers' registers, not the divider, decides whether placement comes within 5% of the period. The change is not in the RTL, which stays frozen; it is kept as a patch, ``top_20_divider_trial.diff`` (``git apply`` on commit 6ecf345).
+Top_19's placed setup miss (-82.6 ps) is ``u_step.u_reduce.sum[0]`` into ``u_step.u_divider.denominator_magnitude[62]``: synthesis built ``-operand`` as a chain of 22 AND gates for the carry. A trial in a work tree wrote each magnitude as the operand with every bit above its lowest set bit inverted, that test being a prefix OR in six levels (a function in ``rtl/seaspray_divider.sv``; equal to the old expression for every 64-bit input, the most negative one included, by construction, not yet by proof). Synthesis, floorplan, grid and placement ran at four threads (05:29 to 05:32). Synthesis gave 48,564 cells (top_19: 48,965), and its latest path moved to the reduction's adder (6 ps to spare by its estimate). The divider left the placed report's worst paths, but placement read -119.9 ps: the slope reader's select ``u_reader.data_half`` into ``beat_data[205]``, through its fan-out buffers and the one-cycle rotation of 512 bits (AO32 stages), ten endpoints under -58 ps. On top_19 the same rotation placed at -74.0 ps. The placement of that multiplexer, and so the placed figure, moves by tens of ps with any change of the netlist; the rotation in one cycle from the wrappers' registers, not the divider, decides whether placement comes within 5% of the period. The change is not in the RTL, which stays frozen; it is kept as a patch, ``top_20_divider_trial.diff`` (``git apply`` on commit 6ecf345).
