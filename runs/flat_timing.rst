@@ -337,3 +337,37 @@ The layout of run top_16
 * ``clk`` spreads 102.0 ps at SS across the compute domain, against 100 ps (top_13: 130.5 ps): the tiles' registers lie between 750.2 and 825.1 ps, the top's between 723.1 and 808.7 ps (earliest ``u_estimate.buffer_x[0][184]``), the SRAMs between 730.4 and 810.1 ps. The routed ECO's pads (186 on 157 leaf nets) took the spread down by 28.5 ps; the ECO's own estimate read 99.0 ps, 3 ps under this, so the miss remains, by 2 ps.
 * Setup -12.2 ps against the flat reference of the port budgets (``slope_valid`` into the ingress buffer), hold +17.9 ps at SS.
 * Stall and weight broadcast meet at every tile, by +81.7 ps (``u_tile_07``) and +93.7 ps (``u_tile_00``) at worst; hold from each tile into its own bank's SRAM at SS is +76.2 ps at worst (``u_tile_09``). The FF sessions, which decide hold, were not run.
+
+The layout of run top_20
+------------------------
+
+``make flat-timing-top FLAT_JOBS=1`` at commit 6ecf345 ran all four sessions on the routed top of run top_20 (2026-12-24 05:02 to 06:34; 1,165 to 1,631 s and 16.1 to 16.3 GB a session), beside the top's whole sign-off run and, for part of the time, CI. 2,650 drivers have no load. From ``flat_summary.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - clk spread (ps)
+   * - func, SS
+     - -25.0
+     - +17.9
+     - 94.9
+   * - func, FF
+     - +193.9
+     - +7.9
+     - 42.0
+   * - shift, SS
+     - +185.1
+     - +17.9
+     - 94.9
+   * - shift, FF
+     - +488.3
+     - +7.9
+     - 42.0
+
+* ``clk`` spreads 94.9 ps at SS across the compute domain, within the 100 ps target (top_16: 102.0 ps, top_13: 130.5 ps): the tiles' registers lie between 749.9 and 819.1 ps, the top's between 724.2 and 801.7 ps (earliest ``u_ingress.buffer_entry[1][158]``), the SRAMs between 729.7 and 794.0 ps. The routed ECO's estimate read 91.1 ps, 3.8 ps under the flat figure.
+* Hold at FF, the first time the FF sessions have run: +7.9 ps in both modes, ``u_ingress.buffer_entry[1][156]`` into ``buffer_entry[0][146]``, inside the top. Hold from each tile into its own bank's SRAM at FF is +16.6 ps at worst (``u_tile_10``); it rests on the SRAMs' typical-only views, so it is an estimate.
+* Setup -25.0 ps at SS in the functional mode, ``slope_valid`` into ``u_ingress.buffer_entry[1][94]``, against the flat reference of the port budgets (the flat mean arrival takes in the tiles' registers, as above); the flow read -3.15 ps on that endpoint. Every path between registers meets. In the shift mode the broadcast columns read about 9,000 ps, since the tiles' broadcast inputs are not timed in that mode's SDC.
+* Stall and weight broadcast meet at every tile at SS, by +97.6 ps and +89.9 ps at worst (both ``u_tile_00``), and by +134.2 ps for the stall beside the keep-out (``u_tile_03``).
