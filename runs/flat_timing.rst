@@ -369,5 +369,5 @@ The layout of run top_20
 
 * ``clk`` spreads 94.9 ps at SS across the compute domain, within the 100 ps target (top_16: 102.0 ps, top_13: 130.5 ps): the tiles' registers lie between 749.9 and 819.1 ps, the top's between 724.2 and 801.7 ps (earliest ``u_ingress.buffer_entry[1][158]``), the SRAMs between 729.7 and 794.0 ps. The routed ECO's estimate read 91.1 ps, 3.8 ps under the flat figure.
 * Hold at FF, the first time the FF sessions have run: +7.9 ps in both modes, ``u_ingress.buffer_entry[1][156]`` into ``buffer_entry[0][146]``, inside the top. Hold from each tile into its own bank's SRAM at FF is +16.6 ps at worst (``u_tile_10``); it rests on the SRAMs' typical-only views, so it is an estimate.
-* Setup -25.0 ps at SS in the functional mode, ``slope_valid`` into ``u_ingress.buffer_entry[1][94]``, against the flat reference of the port budgets (the flat mean arrival takes in the tiles' registers, as above); the flow read -3.15 ps on that endpoint. Every path between registers meets. In the shift mode the broadcast columns read about 9,000 ps, since the tiles' broadcast inputs are not timed in that mode's SDC.
+* Setup -25.0 ps at SS in the functional mode, ``slope_valid`` into ``u_ingress.buffer_entry[1][94]``, against the flat reference of the port budgets (the flat mean arrival takes in the tiles' registers, as above); the flow read -3.15 ps on that endpoint. Every path between registers meets. In the shift mode the broadcast columns read 9,000 ps more, since that mode's SDC clocks ``clk`` at a 10,000 ps period.
 * Stall and weight broadcast meet at every tile at SS, by +97.6 ps and +89.9 ps at worst (both ``u_tile_00``), and by +134.2 ps for the stall beside the keep-out (``u_tile_03``).
