@@ -35,3 +35,8 @@ Placement trial: the divider's magnitudes without a carry chain
 ----------------------------------------------------------------
 
 Top_19's placed setup miss (-82.6 ps) is ``u_step.u_reduce.sum[0]`` into ``u_step.u_divider.denominator_magnitude[62]``: synthesis built ``-operand`` as a chain of 22 AND gates for the carry. A trial in a work tree wrote each magnitude as the operand with every bit above its lowest set bit inverted, that test being a prefix OR in six levels (a function in ``rtl/seaspray_divider.sv``; equal to the old expression for every 64-bit input, the most negative one included, by construction, not yet by proof). Synthesis, floorplan, grid and placement ran at four threads (05:29 to 05:32). Synthesis gave 48,564 cells (top_19: 48,965), and its latest path moved to the reduction's adder (6 ps to spare by its estimate). The divider left the placed report's worst paths, but placement read -119.9 ps: the slope reader's select ``u_reader.data_half`` into ``beat_data[205]``, through its fan-out buffers and the one-cycle rotation of 512 bits (AO32 stages), ten endpoints under -58 ps. On top_19 the same rotation placed at -74.0 ps. The placement of that multiplexer, and so the placed figure, moves by tens of ps with any change of the netlist; the rotation in one cycle from the wrappers' registers, not the divider, decides whether placement comes within 5% of the period. The change is not in the RTL, which stays frozen; it is kept as a patch, ``top_20_divider_trial.diff`` (``git apply`` on commit 6ecf345).
+
+Placement trial: no slope fence
+-------------------------------
+
+Since the slope fence keeps the gates out (the read multiplexer above), a third trial (06:53 to 06:57, four threads, top_19's synthesis) placed the top with no slope region: the slope units' registers free, everything else as top_19. Placement read -183.1 ps (TNS -9,020 ps), with the misses spread over the divider (``denominator_magnitude[2]``, -183.1), the hub's reset (``u_reset.rst_hub_n``, -159.6), the reader's stall copy (``u_reader.slope_stall``, -144.9) and the bridge's read data in several bank wrappers (down to -137.2). The fence stays. Patch: ``top_20_slope_fence_trial.diff``.
