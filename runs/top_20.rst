@@ -39,4 +39,4 @@ Top_19's placed setup miss (-82.6 ps) is ``u_step.u_reduce.sum[0]`` into ``u_ste
 Placement trial: no slope fence
 -------------------------------
 
-Since the slope fence keeps the gates out (the read multiplexer above), a third trial (06:53 to 06:57, four threads, top_19's synthesis) placed the top with no slope region: the slope units' registers free, everything else as top_19. Placement read -183.1 ps (TNS -9,020 ps), with the misses spread over the divider (``denominator_magnitude[2]``, -183.1), the hub's reset (``u_reset.rst_hub_n``, -159.6), the reader's stall copy (``u_reader.slope_stall``, -144.9) and the bridge's read data in several bank wrappers (down to -137.2). The fence stays. Patch: ``top_20_slope_fence_trial.diff``.
+Since the slope fence keeps the gates out (the read multiplexer above), a third trial (06:50 to 06:52, four threads, top_19's synthesis) placed the top with no slope region: the slope units' registers free, everything else as top_19. Placement read -183.1 ps (TNS -9,020 ps), with the misses spread over the divider (``denominator_magnitude[2]``, -183.1), the hub's reset (``u_reset.rst_hub_n``, -159.6), the reader's stall copy (``u_reader.slope_stall``, -144.9) and the bridge's read data in several bank wrappers (down to -137.2). The fence stays. Patch: ``top_20_slope_fence_trial.diff``.
