@@ -40,3 +40,16 @@ Placement trial: no slope fence
 -------------------------------
 
 Since the slope fence keeps the gates out (the read multiplexer above), a third trial (06:50 to 06:52, four threads, top_19's synthesis) placed the top with no slope region: the slope units' registers free, everything else as top_19. Placement read -183.1 ps (TNS -9,020 ps), with the misses spread over the divider (``denominator_magnitude[2]``, -183.1), the hub's reset (``u_reset.rst_hub_n``, -159.6), the reader's stall copy (``u_reader.slope_stall``, -144.9) and the bridge's read data in several bank wrappers (down to -137.2). The fence stays. Patch: ``top_20_slope_fence_trial.diff``.
+
+Sign-off
+--------
+
+One whole run, ``signoff run signoff/seaspray_top.toml -j 8 --record``, from 05:02 on 2026-12-24 in the work tree at commit 6ecf345, with the flat timing and, for a while, CI beside it. The command ran its timing sessions one at a time (each about 27 GB). Results as of 10:18, when the project landed with the run still going (excerpt in ``top_20_signoff.txt``):
+
+* slack: 36 of 36 items pass in both modes at SS, TT and FF. Setup +6.8 ps at SS (``slope_last`` into ``u_ingress.buffer_entry[1][94]``; the flow read -3.15 ps there), hold +7.5 ps at FF (``u_ingress.buffer_entry[1][166]`` into ``[1][85]``) and +22.5 ps at SS.
+* electrical: every slew and capacitance item passes; the worst slew is 305.4 ps at SS (``broadcast_rhs_data_16_bus_south_2/A``) and 306.0 ps at FF (``broadcast_stall_leaf_00_1/A``) against 320 ps. The check fails only on the pending row of top_19's two slews, which now has nothing under it; the row is removed.
+* ir: 2.13% on VDD and on VSS, both at ``u_tile_13`` (642.2, 69.7 um), against 2% (top_16: 2.78% and 2.84%). The south row of tiles reads 2.11 to 2.13%, the north row 1.84 to 1.87% and the two inner rows 1.44 to 1.49% (from ``ir/VDD.voltage.csv``); the SRAMs are at 0.55% or less. The denser mesh took a quarter off the drop, and only the two edge rows of tiles miss. Why the edge rows drop more than the inner ones under an M9 mesh fed everywhere was not traced.
+* power: passes; each tile counts with its own run's 25.51 mW.
+* drc (1,296 of 6,480 windows): only the tool rows, M4.S.2 with 1,044 markers and M4.W.5 with 4, at the same first places as top_19 and top_16; the recheck script was not run on these windows.
+* passed as well: lock, size, structure, design, equiv, rtl, bench (55 s, with other runs beside it), coverage, gatesim, placement, mutants, parasitics, corners, crossings, grid, exceptions, constrained, clocks, sdc, lvs, macros.
+* no result at landing: routing, levels, goals, faults and record. The routing check's re-checks of its window 17 were at their 18th pass at 10:02 (8 to 54 raw markers each, mostly end-of-line spacing on M4 and M5, which the command sorts from its window edges), so no judged figure exists.
