@@ -44,7 +44,7 @@ Since the slope fence keeps the gates out (the read multiplexer above), a third 
 Sign-off
 --------
 
-One whole run, ``signoff run signoff/seaspray_top.toml -j 8 --record``, from 05:02 on 2026-12-24 in the work tree at commit 6ecf345, with the flat timing and, for a while, CI beside it. The command ran its timing sessions one at a time (each about 27 GB). Results as of 10:18, when the project landed with the run still going (excerpt in ``top_20_signoff.txt``):
+One whole run, ``signoff run signoff/seaspray_top.toml -j 8 --record``, from 05:02 on 2026-12-24 in the work tree at commit 6ecf345, with the flat timing and, for a while, CI beside it. The command ran its timing sessions one at a time (each about 27 GB). Results as of 10:18; the run was stopped at landing (10:25), before its last checks ended (excerpt in ``top_20_signoff.txt``):
 
 * slack: 36 of 36 items pass in both modes at SS, TT and FF. Setup +6.8 ps at SS (``slope_last`` into ``u_ingress.buffer_entry[1][94]``; the flow read -3.15 ps there), hold +7.5 ps at FF (``u_ingress.buffer_entry[1][166]`` into ``[1][85]``) and +22.5 ps at SS.
 * electrical: every slew and capacitance item passes; the worst slew is 305.4 ps at SS (``broadcast_rhs_data_16_bus_south_2/A``) and 306.0 ps at FF (``broadcast_stall_leaf_00_1/A``) against 320 ps. The check fails only on the pending row of top_19's two slews, which now has nothing under it; the row is removed.
