@@ -40,6 +40,7 @@ module seaspray_tb;
   localparam int WEIGHT_SETS    = 4;
   localparam int PUPIL_SETS     = 2;
   localparam int BARRIER_LIMIT  = 34;
+  localparam int FIRST_TRANSFER_WAITS = 12;
 
   // AHB-Lite responses as the bench sees them
   localparam int OKAY      = 0;
@@ -1222,19 +1223,23 @@ module seaspray_tb;
     traffic_running = 1'b0;
   endtask
 
-  // The first transfer is driven in the cycle in which hresetn rises.
+  // The first transfer is driven in the cycle in which hresetn rises, or delay
+  // cycles of hclk later.
   task automatic fabric_reset(string label, bit first_write, logic [31:0] first_addr, logic [31:0] first_data,
-                              output logic [31:0] first_read);
+                              output logic [31:0] first_read, input int low_cycles = 20, input int delay = 0);
     int response;
     @(negedge hclk);
     hresetn = 1'b0;
     ahb_first_after_reset = 1'b1;
     hsel = 1'b0;
     htrans = 2'b00;
-    repeat (20) @(negedge hclk);
+    repeat (low_cycles) @(negedge hclk);
     hresetn = 1'b1;
+    repeat (delay) @(negedge hclk);
     ahb_transfer(first_write, first_addr, first_data, first_read, response, 3'd2, 2'b10, 1'b1);
     check(response == OKAY, $sformatf("%s: first transfer after the reset: %s", label, response_name(response)));
+    check(ahb_waits <= FIRST_TRANSFER_WAITS, $sformatf("%s: first transfer after the reset took %0d wait states",
+                                                       label, ahb_waits));
   endtask
 
   task automatic fabric_resets_in_frame(int pupil_set);
@@ -1519,7 +1524,69 @@ module seaspray_tb;
 
 
   // ---------------------------------------------------------------------------
-  // recovery: compute resets in every phase, and weight rewrites racing frame_start
+  // status across fabric resets
+
+  // Only the first transfer after the release can find copies that the reset
+  // cleared, so each reset gets one such read. The read after it checks the rule
+  // of no wait states.
+  task automatic status_after_fabric_reset(logic [31:0] addr, string name, logic [31:0] expected, int delay,
+                                           output int waits);
+    logic [31:0] first;
+    logic [31:0] again;
+    string label;
+    label = $sformatf("%s read %0d cycles after hresetn", name, delay);
+    fabric_reset(label, 1'b0, addr, '0, first, 16, delay);
+    waits = ahb_waits;
+    $display("wait states of the first status read after hresetn: %0d (%s)", waits, label);
+    check(first === expected, $sformatf("%s: %h, expected %h as before the reset", label, first, expected));
+    reg_read(addr, again);
+    check(again === expected, $sformatf("%s, second read: %h, expected %h", label, again, expected));
+  endtask
+
+  // The block must be idle without the grant, so that no status value moves.
+  task automatic status_across_fabric_resets();
+    logic [31:0] addresses [6];
+    string names [6];
+    logic [31:0] values [6];
+    logic [31:0] events;
+    longint unsigned start;
+    int waits;
+    int waits_most;
+    addresses = '{STATUS_ADDR, EVENTS_ADDR, FRAME_COUNT_ADDR, FRAME_CYCLES_ADDR, ITERATION_CYCLES_ADDR,
+                  BARRIER_CYCLES_ADDR};
+    names = '{"STATUS", "EVENTS", "FRAME_COUNT", "FRAME_CYCLES", "ITERATION_CYCLES", "BARRIER_CYCLES"};
+
+    // a discarded start on top of a completed frame
+    pulse_frame_start();
+    start = cycle;
+    do begin
+      reg_read(EVENTS_ADDR, events);
+    end while (events[START_DISCARDED] !== 1'b1 && cycle - start < 2000);
+    expect_events(5'(1 << START_DISCARDED), "frame_start with no frame before the fabric resets");
+    check_idle_status(1'b1, "before the fabric resets");
+    for (int n = 0; n < 6; n++) begin
+      reg_read(addresses[n], values[n]);
+      check(values[n] != 0, $sformatf("%s reads zero before the fabric resets", names[n]));
+    end
+
+    // EVENTS at every delay of the first read, then the others at once
+    waits_most = 0;
+    for (int delay = 0; delay <= 16; delay++) begin
+      status_after_fabric_reset(EVENTS_ADDR, "EVENTS", events, delay, waits);
+      waits_most = waits > waits_most ? waits : waits_most;
+    end
+    for (int n = 0; n < 6; n++) begin
+      if (addresses[n] == EVENTS_ADDR)
+        continue;
+      status_after_fabric_reset(addresses[n], names[n], values[n], 0, waits);
+      waits_most = waits > waits_most ? waits : waits_most;
+    end
+    $display("wait states of the first status read after hresetn: %0d at most", waits_most);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // recovery: compute resets in every phase, weight rewrites racing frame_start
+  // and status across fabric resets
 
   // Weights written with the grant and frame_start around the release: the
   // frame must use the new weights.
@@ -1620,6 +1687,7 @@ module seaspray_tb;
     release_race(0, 20, cold[0], 4);
 
     check_pupil_rows(0, 96, "after the compute resets");
+    status_across_fabric_resets();
     require_frames(4);
   endtask
 
