@@ -26,8 +26,9 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Asynchronous resets
-# rst_n and hresetn enter two-register synchronizers (or, in test mode, the reset
-# distribution directly), so they get a bound of one clk period and no hold check.
+# hresetn is asserted asynchronously, as AHB-Lite allows. It and rst_n each enter only
+# a two-register synchronizer (or, in test mode, the reset distribution directly), so
+# they get a bound of one clk period and no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 # Hold on the asynchronous resets is meaningless for the same reason.
 set_false_path -hold -from [get_ports {rst_n hresetn}]

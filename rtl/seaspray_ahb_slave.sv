@@ -5,6 +5,7 @@
 // EVENTS writes go to the compute side as one command over the crossing, with
 // hreadyout low until the answer is back. Whenever the crossing is free we send a
 // poll, and every answer refreshes our copies of the status, events and counters.
+// hresetn clears those copies, so after it the first transfer waits for the first answer.
 module seaspray_ahb_slave
   import seaspray_pkg::*;
 (
@@ -70,7 +71,7 @@ module seaspray_ahb_slave
   logic         reset_sync_n;
   logic         rst_n;
   state_t       state;
-  logic [1:0]   tail_count;
+  logic         transfer_taken;
   logic [16:2]  phase_addr;
   logic         phase_write;
   logic         phase_word;
@@ -114,6 +115,8 @@ module seaspray_ahb_slave
   logic [31:0]  response_barrier_cycles;
   logic [31:0]  register_value;
   logic         weight_write;
+  logic         status_fresh;
+  logic         status_wait;
 
   // hclk reset: synchronizer and hub register
   seaspray_reset_sync u_reset_sync (
@@ -184,13 +187,14 @@ module seaspray_ahb_slave
                 || (needs_compute && !peer_alive)
                 || (needs_grant && !write_granted);
 
-  // Writes and crossings are also qualified by the hresetn port itself. The
-  // internal reset lags it by three cycles, and in that time the master is
-  // already in reset and hwdata means nothing. The port is synchronous to hclk.
-  assign accepted = (state == FIRST) && channel_settled && !refused && hresetn;
+  // hresetn is asserted asynchronously and reaches only its synchronizer, so nothing
+  // here sees it until the internal reset three cycles later. A transfer in its data
+  // phase when hresetn falls may still be carried out in that time, at the address
+  // the master gave, with whatever hwdata then holds.
+  assign accepted = (state == FIRST) && channel_settled && !refused && !status_wait;
 
   // crossing transfers
-  assign access_wanted = (accepted && crosses) || ((state == CROSS) && !access_sent && peer_alive && hresetn);
+  assign access_wanted = (accepted && crosses) || ((state == CROSS) && !access_sent && peer_alive);
   assign access_finished = access_sent && channel_done && !response_error;
   assign access_failed = (access_sent && (channel_failed || (channel_done && response_error)))
                       || (!access_sent && !peer_alive);
@@ -220,7 +224,7 @@ module seaspray_ahb_slave
         end else if (refused) begin
           hreadyout = 1'b0;
           hresp = 1'b1;
-        end else if (crosses) begin
+        end else if (crosses || status_wait) begin
           hreadyout = 1'b0;
         end
       end
@@ -244,26 +248,24 @@ module seaspray_ahb_slave
   end
 
   // transfer state
-  // The internal reset ends three cycles after hresetn, so a transfer that the
-  // master starts in that tail is taken into FIRST and held there for up to three
-  // reset cycles. A master in reset drives IDLE, so only such a transfer can be in
-  // FIRST while we are in reset. While hresetn itself is low no transfer can be
-  // pending, so the state is cleared from the port: that sets it from a known input
-  // after power-up, where the held state would otherwise depend only on itself.
+  // The internal reset ends three cycles after hresetn rises, and a transfer that
+  // the master starts in that tail is taken into FIRST and held there until the
+  // reset ends. Only such a transfer can be in FIRST during reset, since a master
+  // in reset drives IDLE. The synchronized reset clears the state from a known
+  // input after power-up, but it is still low for two cycles of the tail, so it
+  // spares a transfer taken on the edge before.
+  always_ff @(posedge hclk) begin
+    transfer_taken <= hready && hsel && htrans[1];
+  end
+
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
-      if (!hresetn) begin
+      if (hready && hsel && htrans[1])
+        state <= FIRST;
+      else if (!reset_sync_n && !transfer_taken)
         state <= NONE;
-        tail_count <= '0;
-      end else if (state == FIRST && tail_count != 2'd3) begin
-        tail_count <= tail_count + 2'd1;
-      end else begin
-        state <= (hready && hsel && htrans[1]) ? FIRST : NONE;
-        tail_count <= '0;
-      end
       access_sent <= 1'b0;
     end else begin
-      tail_count <= '0;
       if (hreadyout) begin
         state <= (hready && hsel && htrans[1]) ? FIRST : NONE;
         access_sent <= 1'b0;
@@ -271,7 +273,7 @@ module seaspray_ahb_slave
         state <= ERROR_LAST;
         access_sent <= 1'b0;
       end else begin
-        if (state == FIRST && channel_settled)
+        if (state == FIRST && channel_settled && !status_wait)
           state <= CROSS;
         if (send && access_wanted)
           access_sent <= 1'b1;
@@ -312,6 +314,21 @@ module seaspray_ahb_slave
       else if (channel_done)
         grant_confirmed <= sent_fresh && response_status[0];
     end
+  end
+
+  // Status copies after hresetn
+  // A first transfer after the reset that does not cross waits until the first
+  // answer has refreshed the copies, whatever it addresses, so that later register
+  // transfers keep their zero wait states. A crossing transfer's own answer
+  // refreshes them. While the compute side is in reset, its values are the cleared
+  // ones that the copies then hold.
+  assign status_wait = (state == FIRST) && !crosses && !status_fresh;
+
+  always_ff @(posedge hclk) begin
+    if (!rst_n)
+      status_fresh <= 1'b0;
+    else if (channel_done || (channel_settled && !peer_alive))
+      status_fresh <= 1'b1;
   end
 
   // register read data

@@ -128,6 +128,8 @@ to = ["u_reset.u_reset_sync.first"]
 reason = "the compute reset enters its own synchronizer"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from = ["hresetn"]
-reason = "AHB-Lite's HRESETn is asserted asynchronously and released on a rising edge of hclk; besides its synchronizer, the slave reads the port as a qualifier, whose release is timed by the port's budget and whose assertion finds the bus master already in reset"
+to = ["u_ahb.u_reset_sync.first"]
+reason = "the fabric reset is asserted asynchronously, as AHB-Lite allows, and enters only its own synchronizer"
+
