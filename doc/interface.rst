@@ -33,7 +33,7 @@ Ports
      - in
      - 1
      - ``hclk``
-     - fabric reset, active low
+     - fabric reset, active low, which may be asserted asynchronously
    * - ``slope_valid``, ``slope_ready``
      - in, out
      - 1, 1
@@ -112,9 +112,9 @@ Frame control
 AHB-Lite slave
 --------------
 
-The slave decodes ``haddr[16:0]`` and ignores the higher bits. It supports word transfers only. Every transfer with ``hsize`` other than 2, with ``haddr[1:0]`` not zero, or to an address not listed below gets an ERROR response. ``hburst``, ``hprot`` and ``hmastlock`` are ignored. IDLE and BUSY transfers get a zero-wait OKAY. ERROR is the two-cycle response of the protocol. Register and weight memory transfers have no wait states. Bank transfers and writes to EVENTS cross to ``clk`` and hold ``hreadyout`` low until the ``clk`` side has answered.
+The slave decodes ``haddr[16:0]`` and ignores the higher bits. It supports word transfers only. Every transfer with ``hsize`` other than 2, with ``haddr[1:0]`` not zero, or to an address not listed below gets an ERROR response. ``hburst``, ``hprot`` and ``hmastlock`` are ignored. IDLE and BUSY transfers get a zero-wait OKAY. ERROR is the two-cycle response of the protocol. Register and weight memory transfers have no wait states, except the first transfer after ``hresetn`` (Resets). Bank transfers and writes to EVENTS cross to ``clk`` and hold ``hreadyout`` low until the ``clk`` side has answered.
 
-On the ``clk`` side the bank bridge answers five cycles after it takes a bank command. A read asks for the bank port, reads the row in one stalled cycle, has the bank wrapper register the word in the next cycle and brings it to the hub in the cycle after. A write reads the row and writes it back with the word merged in, in two stalled cycles, and answers at the same time as a read. The bridge does not wait for other stalls, so this holds during a frame as well. With the crossings, a bank access while no frame runs holds ``hreadyout`` low for 6 or 7 cycles of ``hclk`` for a read and 7 for a write, as measured by the testbench's traffic run.
+On the ``clk`` side the bank bridge answers five cycles after it takes a bank command. A read asks for the bank port, reads the row in one stalled cycle, has the bank wrapper register the word in the next cycle and brings it to the hub in the cycle after. A write reads the row and writes it back with the word merged in, in two stalled cycles, and answers at the same time as a read. The bridge does not wait for other stalls, so this holds during a frame as well. The slave sends a status poll in every free slot of the crossing, and a poll's handshake takes 8 cycles of ``hclk``. A bank access therefore first waits for the poll in flight to end, for up to 7 cycles, and then takes 5 to 7 cycles for its own handshake, so it holds ``hreadyout`` low for 5 to 14 cycles of ``hclk``, read or write, during a frame too.
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +134,7 @@ On the ``clk`` side the bank bridge answers five cycles after it takes a bank co
    * - 0x00008
      - STATUS
      - RO
-     - bit 0 GRANT, bit 1 BUSY (a frame runs), bit 2 START_PENDING, bit 3 COMPUTE_RESET (the ``clk`` side is in reset), bit 4 WARM (the banks hold a solution for the warm start)
+     - bit 0 GRANT, bit 1 BUSY (a frame runs), bit 2 START_PENDING, bit 3 COMPUTE_RESET (the ``clk`` side is in reset), bit 4 WARM (the banks hold a solution for the warm start: set at the ``frame_done`` of the first frame after ``rst_n``, cleared by ``rst_n``, and left alone by bank writes of x)
    * - 0x0000C
      - EVENTS
      - RW1C
@@ -146,7 +146,7 @@ On the ``clk`` side the bank bridge answers five cycles after it takes a bank co
    * - 0x00014
      - FRAME_CYCLES
      - RO
-     - cycles of ``clk`` from the start of the last completed frame to its ``frame_done``
+     - cycles of ``clk`` of the last completed frame, counted from the cycle in which the sequencer took its start, three less than the frame measured at the ports (specification, Cycle budget)
    * - 0x00018
      - ITERATION_CYCLES
      - RO
@@ -168,7 +168,7 @@ On the ``clk`` side the bank bridge answers five cycles after it takes a bank co
      - RW
      - bits 32 i + 31 : 32 i of row a of bank k
 
-Register fields not listed read as zero and ignore writes. Reads of the weight memory return zero with OKAY. The status registers are copies of the ``clk`` side's values and lag them by a few ``hclk`` cycles. STATUS.GRANT rises some cycles after GRANT_REQUEST is written to 1 and the sequencer is idle, and falls after it is written to 0. Software polls it.
+Register fields not listed read as zero and ignore writes. A write to an RO register is ignored and gets OKAY. Reads of the weight memory return zero with OKAY. The status registers are copies of the ``clk`` side's values and lag them by a few ``hclk`` cycles. STATUS.GRANT rises some cycles after GRANT_REQUEST is written to 1 and the sequencer is idle, and falls after it is written to 0. Software polls it.
 
 Shared resources and their outcomes
 -----------------------------------
@@ -199,7 +199,7 @@ Shared resources and their outcomes
    * - two AHB-Lite writes to one bank row, or a bank read and a write
      - carried out in the order of the bus
    * - EVENTS write while a new event arrives
-     - the new event stays set; the write clears only the bits written as 1 that were set before it
+     - the write takes effect on the ``clk`` side during its wait states and clears the bits written as 1; an event of such a bit that arrives before then is cleared with it, and one that arrives later stays set
 
 Resets
 ------
@@ -210,12 +210,12 @@ Resets
    * - Reset
      - Outcome
    * - ``rst_n`` low
-     - the frame in progress is lost; ``slope_ready``, ``est_valid`` and ``frame_done`` are low; ``frame_start`` is ignored; the grant is withdrawn; events and counters are cleared; STATUS.COMPUTE_RESET reads 1; the banks keep their contents except a write that was in flight, which is dropped whole
+     - the frame in progress is lost, and so are frames complete in the slope buffer and not yet started; ``slope_ready``, ``est_valid`` and ``frame_done`` are low; ``frame_start`` is ignored; the grant is withdrawn and, while GRANT_REQUEST is still 1, given again when the reset ends, so a ``frame_start`` after the reset is held; events and counters are cleared; STATUS.COMPUTE_RESET reads 1; the banks keep their contents except a write that was in flight, which is dropped whole
    * - AHB-Lite access to a bank, the weight memory or EVENTS while the ``clk`` side is in reset
      - ERROR; an access already waiting when ``rst_n`` falls also ends with ERROR
    * - after ``rst_n`` rises
-     - ``slope_ready`` and ``frame_start`` are honoured from the 8th cycle of ``clk``; the first frame starts from x equal to zero; the ingress drops beats up to and including the next ``slope_last``; accesses to the ``clk`` side get ERROR until STATUS.COMPUTE_RESET reads 0
+     - ``slope_ready`` and ``frame_start`` are honoured from the 8th cycle of ``clk``, and before it ``slope_ready`` may already be high and a ``frame_start`` may be ignored or acted on; the first start takes the first frame that arrives after the reset, and it starts from x equal to zero; the ingress drops beats up to and including the next ``slope_last``; accesses to the ``clk`` side get ERROR until STATUS.COMPUTE_RESET reads 0
    * - ``hresetn`` low
-     - CONTROL is cleared and the grant is released; a bank access in flight on the ``clk`` side is completed there and its result dropped; the slave answers OKAY with ``hreadyout`` high
+     - CONTROL is cleared and the grant is released; STATUS, EVENTS and the counters keep the ``clk`` side's values; a transfer in its data phase when ``hresetn`` falls may still be carried out in the next three cycles of ``hclk``, at the address it gave and with whatever ``hwdata`` then holds, and nothing else is written; a bank access in flight on the ``clk`` side is completed there and its result dropped; the slave answers OKAY with ``hreadyout`` high
    * - after ``hresetn`` rises
-     - the first transfer is honoured; it may wait until the ``clk`` side has finished an access begun before the reset
+     - the first transfer is honoured, also one whose address phase is sampled on the first rising edge of ``hclk`` with ``hresetn`` high; it waits until the first status poll after the reset has returned, so it ends at most 13 cycles of ``hclk`` after that edge (12 wait states with ``clk`` at 1.0 GHz and ``hclk`` at 250 MHz); from then on the status registers read the ``clk`` side's values

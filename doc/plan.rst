@@ -213,7 +213,7 @@ The update pass after the first barrier reads every row once, computes r' and ad
 Cycle budget
 ~~~~~~~~~~~~
 
-An iteration is measured from the start of one operator pass to the start of the next. Figures are cycles from the schedule above. The limits are 16,000 / LANES an iteration and 160,000 / LANES a frame.
+An iteration is measured from the start of one operator pass to the start of the next. A frame is measured at the ports, from the rising edge of ``clk`` that samples ``frame_start`` to the one that samples ``frame_done``. Figures are cycles from the schedule above. The limits are 16,000 / LANES an iteration and 160,000 / LANES a frame, the latter on the frame as measured at the ports. FRAME_CYCLES counts from the cycle in which the sequencer takes the start, so it reads three cycles less (39,051 for the 39,054 of the testbench's workload run).
 
 .. list-table::
    :header-rows: 1
@@ -270,14 +270,16 @@ On the first cycle of a stall each macro wrapper holds the read data of the acce
 Frames
 ------
 
-A frame's slopes arrive in sensor, axis, row, column order, four a beat, and ``slope_last`` marks its last beat. The ingress fills one half of the slope buffer and moves to the other after the frame. A half is empty, filling, complete, or in use by a running frame, and is freed when that frame's right-hand side is done. The ingress holds ``slope_ready`` low while the half it must fill next is not empty.
+A frame's slopes arrive in sensor, axis, row, column order, four a beat, and ``slope_last`` marks its last beat. The ingress fills one half of the slope buffer and moves to the other after the frame. A half is empty, filling, complete, or in use by a running frame, and is freed when that frame's right-hand side is done. The ingress holds ``slope_ready`` low while the half it must fill next is not empty. It also holds it low while the running frame's right-hand side reads the half that is filling, because the ingress writes a word only in a cycle in which the reader leaves the macro's port free. That happens when a frame starts before its slopes are complete, and it lasts at most the reads of one pass, 156 cycles (26 rows of each axis, three beats a row).
 
 * A ``slope_last`` on beat 2,028 ends the frame normally.
 * A ``slope_last`` before beat 2,028 ends the frame short. The partly filled word is written with zeros in its missing slopes, the half is complete, the reader returns zero for its unwritten words, and SLOPE_LAST_EARLY is set. One bad frame costs only that frame.
-* A frame without ``slope_last`` on beat 2,028 is complete at beat 2,028. Later beats are dropped up to and including the next ``slope_last``, and SLOPE_LAST_LATE is set.
-* After ``rst_n`` the ingress drops beats up to and including the next ``slope_last``, so it starts on a frame boundary.
+* A frame without ``slope_last`` on beat 2,028 is complete at beat 2,028. Later beats are dropped up to and including the next ``slope_last``, and SLOPE_LAST_LATE is set. The dropped beats set no further event.
+* After ``rst_n`` the ingress drops beats up to and including the next ``slope_last``, so it starts on a frame boundary. These beats set no event.
 
 A ``frame_start`` pulse starts the oldest frame that has begun to arrive (a filling or complete half not yet started). While a frame runs or the write grant is held, one ``frame_start`` is held and acted on when the frame ends or the grant is released. A second one while one is held is dropped and sets START_OVERRUN. A ``frame_start`` that finds no frame begun, when it is acted on, is dropped, gives no ``frame_done`` and sets START_DISCARDED. A frame that starts before its slopes are complete stalls on the slope buffer and gives the same result. ``frame_done`` pulses for one cycle after the last estimate beat is accepted.
+
+The sequencer takes a ``frame_start`` two cycles after it samples it, and a held one two cycles after ``frame_done``, or later while a stall freezes the sequencer. Until then the start reads as START_PENDING, also when nothing will hold it, and a ``frame_start`` sampled in that time is dropped and sets START_OVERRUN. For example, with two frames buffered and no grant, ``frame_start`` high in two consecutive cycles starts one frame and sets START_OVERRUN, while a gap of one low cycle gives a held start. During a stall the sequencer's events are set when the stall ends, so a second start while the running frame waits for slopes sets START_OVERRUN only then (and START_DISCARDED likewise).
 
 Clocks and resets
 -----------------
