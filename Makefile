@@ -18,7 +18,7 @@ TOP_SYNTH = build/synth/seaspray_top
 .PHONY: synth-tile floorplan-tile pdn-tile place-tile cts-tile groute-tile route-tile eco-tile final-tile views-tile
 .PHONY: picture-tile route-picture-tile check-tile signoff-tile
 .PHONY: synth-top floorplan-top pdn-top place-top route-trial-top cts-top check-clock-top route-trial-cts-top
-.PHONY: groute-top route-top eco-top final-top bumps-top picture-top route-picture-top check-top grid-trial-top
+.PHONY: groute-top route-top eco-top final-top bumps-top picture-top route-picture-top check-top grid-trial-top views-top handoff-top
 .PHONY: early-tile early-top ci-layout ci-equivalence
 
 all: tile top
@@ -214,6 +214,23 @@ $(TOP)/final.gds: $(TOP)/final.stamp
 	  -rd lefs="$(TOP_GDS_LEFS)" -rd cells="$(TOP_GDS_CELLS)" -rd lef_macros="$(TOP_MACROS)" > $(TOP)/gds.log 2>&1 \
 	  || { tail -5 $(TOP)/gds.log; rm -f $@; exit 1; }
 $(TOP)/final.odb $(TOP)/final.def: $(TOP)/final.gds ;
+
+# Hand-off views of the top from the final layout: LEF abstract, a timing model for each
+# corner of the tile's views (one session a corner) and the functional SDC as read.
+# handoff-top copies them into views/, where sign-off's rebuilt check compares the
+# committed files with the ones just built.
+TOP_VIEWS = seaspray_top.lef seaspray_top_slow.lib seaspray_top_typical.lib seaspray_top_fast.lib seaspray_top.sdc
+views-top: $(TOP)/views/seaspray_top.lef
+$(TOP)/views.stamp: $(TOP)/final.gds FORCE
+	@$(STAMP) $@ $(TOP)/final.def $(TOP_SETUP) $(TILE)/views/seaspray_tile_typical.lib flow/seaspray_top/views.tcl
+$(TOP)/views/seaspray_top.lef: $(TOP)/views.stamp
+	$(call layout_with,VIEW_CORNER=fast,flow/seaspray_top/views.tcl,$(TOP)/views_fast.log)
+	$(call layout_with,VIEW_CORNER=typical,flow/seaspray_top/views.tcl,$(TOP)/views_typical.log)
+	$(call layout_with,VIEW_CORNER=slow,flow/seaspray_top/views.tcl,$(TOP)/views_slow.log)
+
+handoff-top: views-top
+	mkdir -p views
+	cp $(addprefix $(TOP)/views/,$(TOP_VIEWS)) views/
 
 # Feed points of the top's drop analysis under the planned bumps, for sign-off's [power]
 bumps-top: $(TOP)/final.gds

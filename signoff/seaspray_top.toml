@@ -133,3 +133,23 @@ from = ["hresetn"]
 to = ["u_ahb.u_reset_sync.first"]
 reason = "the fabric reset is asserted asynchronously, as AHB-Lite allows, and enters only its own synchronizer"
 
+# Hand-off views, built by make views-top from the final layout and committed by make handoff-top
+[[rebuilt]]
+committed = "views/seaspray_top.lef"
+built = "build/seaspray_top/views/seaspray_top.lef"
+
+[[rebuilt]]
+committed = "views/seaspray_top_slow.lib"
+built = "build/seaspray_top/views/seaspray_top_slow.lib"
+
+[[rebuilt]]
+committed = "views/seaspray_top_typical.lib"
+built = "build/seaspray_top/views/seaspray_top_typical.lib"
+
+[[rebuilt]]
+committed = "views/seaspray_top_fast.lib"
+built = "build/seaspray_top/views/seaspray_top_fast.lib"
+
+[[rebuilt]]
+committed = "views/seaspray_top.sdc"
+built = "build/seaspray_top/views/seaspray_top.sdc"

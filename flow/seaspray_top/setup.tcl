@@ -24,7 +24,7 @@ set macro_libs [list \
   [dict create typical $nldm/fakeram_256x128.lib] \
   [dict create typical $nldm/fakeram7_256x256.lib] \
   [dict create typical $nldm/fakeregfile_128x64.lib] \
-  [dict create slow $tile_views/seaspray_tile_slow.lib fast $tile_views/seaspray_tile_fast.lib]]
+  [dict create slow $tile_views/seaspray_tile_slow.lib typical $tile_views/seaspray_tile_typical.lib fast $tile_views/seaspray_tile_fast.lib]]
 
 # Outline
 set aspect 1.25
