@@ -252,7 +252,7 @@ Placement
 
 Both levels are placed with timing at the slow corner, after a first placement that gives the flops their places for the scan chains. Repair builds trees for ``scan_en`` and, in the tile, for ``test_mode``, which drives the test enable of the five clock gates, with their case analysis lifted for the time. In the tile every input gets a buffer at its port before repair, and at the top a fanout bound of 24 makes it build trees for stall and the bank address, which reach some 4,000 pins. After setup repair, spare slack goes back to leakage, and where SLVT cells still pass 27% of the cells, those with the most slack return to their LVT twins, so the bound of 28% holds.
 
-At the top, the stall, the weight and tap broadcast and the ``rhs_`` bus each leave one register at the hub for all sixteen tiles, and get planned trees before the timing-driven placement. From a root beside the register, a trunk runs to the middle column's channel and along it to each half, where a bus runs along the channel between the half's two tile rows with a junction at each column channel east of the tiles. Each junction drives the next one and, through a drop, both tiles of its column. The buffers are held at their points while the rest is placed, are kept from repair, and route on M6 and M7, the stall's in wires of twice the width. The buses and trunks of the 269 trees share a band of 60 um over the tiles, which leave M6 and M7 free. The stall's loads in the bank wrappers get a second tree of their own. A register copy for each half would shorten the stall's path by about 40 ps, but needs a change of the RTL (run top_5).
+At the top, the stall, the weight and tap broadcast and the ``rhs_`` bus each leave one register at the hub for all sixteen tiles, and get planned trees before the timing-driven placement. From a root beside the register, a trunk runs to the middle column's channel and along it to each half, where a bus runs along the channel between the half's two tile rows with a junction at each column channel east of the tiles. Each junction drives the next one and, through a drop, both tiles of its column. The buffers are held at their points while the rest is placed, are kept from repair, and route on M5 to M7, the stall's in wires of twice the width. M5 is for the drops, which descend to the tiles' pins on M4: with M6 and M7 alone the detailed router found more nets than tracks there and did not close (run top_22). The buses and trunks of the 269 trees share a band of 60 um over the tiles, which leave M6 and M7 free. The stall's loads in the bank wrappers get a second tree of their own. A register copy for each half would shorten the stall's path by about 40 ps, but needs a change of the RTL (run top_5).
 
 .. list-table::
    :header-rows: 1

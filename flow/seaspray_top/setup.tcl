@@ -156,7 +156,7 @@ set stall_masters [dict merge $broadcast_masters {
 }]
 set broadcast_hop 200.0
 set broadcast_band 60.0
-set broadcast_layers M6-M7
+set broadcast_layers M5-M7
 set wrapper_margin 10.0
 
 # Clock tree of clk: its buffers by stage, the longest hop between them, how far above
