@@ -47,5 +47,8 @@ Changes after the freeze
    * - 653d62a
      - 58e0cf2 taken back: the RTL is again that of 744c126
      - run top_11, the same flow on the changed RTL, placed at -108.5 ps (the stall request from the estimate staging, through an OR gate that the placer put by the slope slots) and ended at -27.1 ps with 23 slew misses, where top_10 on the RTL before it ended at +16.4 ps with one; with a session's time left for one sign-off run, that run is top_10, which needs this RTL. The change stands as the answer to the ``data_half`` path if placement is taken up again
+   * - eeaf76b
+     - the AHB-Lite slave holds the first transfer after ``hresetn`` until the first status answer has refreshed its copies (a crossing transfer's own answer does it), and the raw ``hresetn`` port no longer qualifies its accept, send and transfer-state logic, which now leave reset through the synchronized reset
+     - the testbench's new recovery checks failed on the slave before it (EVENTS read 0x00 for 0x08, 30 failures), and sign-off's crossing check with hresetn of scheme reset found 194 crossings from the raw port into 48 command bits, the weight port and the transfer state (runs/top_22.rst)
 
 The outline is unchanged.

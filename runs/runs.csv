@@ -78,3 +78,16 @@ top_21,clock tree,-7.6,-17.9,-2.0,,not routed,295908
 top_21,global route,-31.6,-222.7,5.6,0,not routed,296876
 top_21,detailed route,-20.2,-515.0,-2.9,0,0,
 top_21,routed ECO,-4.4,-7.6,8.5,0,0,297240
+top_22a,placement,-285.9,-12567.9,-1.9,,not routed,293640
+top_22a,clock tree,-7.2,-17.8,-51.2,,not routed,295832
+top_22a,global route,-15.6,-118.3,-0.8,0,not routed,296917
+top_22a,detailed route,-16.1,-84.3,2.7,0,168221,
+top_22b,placement,-154.8,-528.8,-1.1,,not routed,293581
+top_22b,clock tree,-54.8,-84.8,-17.2,,not routed,295436
+top_22b,global route,-41.8,-1411.3,9.0,0,not routed,296514
+top_22b,detailed route,-41.7,-1743.6,4.3,0,165013,
+top_22,placement,-112.9,-500.5,1.9,,not routed,293586
+top_22,clock tree,-21.4,-71.4,-13.8,,not routed,295588
+top_22,global route,-59.5,-623.9,7.7,0,not routed,296467
+top_22,detailed route,-53.5,-1109.6,1.8,0,117,
+top_22,routed ECO,9.2,0.0,9.9,0,77,296829
