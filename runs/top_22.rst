@@ -107,3 +107,8 @@ Hand-off views
 --------------
 
 ``make views-top handoff-top`` wrote the five views from this final layout in three sessions of about 20 s (views/): the LEF abstract (541 kB), the slow, typical and fast timing models (764 to 775 kB) and the functional SDC as read (1.0 MB). On the rebuilt top_21 layout the same target gave identical files in a second slow session.
+
+Sign-off, in parts
+------------------
+
+The runs went side by side from 07:43 (``top_22_signoff.txt``), with CI beside them later. Passed: lock, rebuilt (5 of 5 views, again on the committed ones), size, structure, design, rtl (the final netlist against the repaired RTL, 6 of 6), bench and power (4 of 4, each tile at 25.51 mW). The slack run's functional sessions report setup +17.6 ps at SS (``slope_data[0]`` into ``u_ingress.buffer_entry[1][0]``) and hold +9.4 ps at FF, and no path misses in them, but the run had not judged its items at landing, since the shift mode's sessions were still running. The drop analysis was still running after power. With four runs and CI on 47 GB, swap use reached 35 GB: the deck's run was stopped at 08:16 before it had judged a window, and the run of the layout checks (lvs, grid, macros, crossings, parasitics, corners, clocks, sdc, constrained, exceptions, placement, antenna) at 08:40 after the items above. Not run on top_22: drc, lvs, grid, macros, routing, crossings (which passed on top_22b's netlist of the same RTL), parasitics, corners, clocks, sdc, constrained, exceptions, placement, antenna, equiv, gatesim, coverage and mutants (the last two pass in CI on this RTL), levels, goals and faults. Levels would fail, since the tile's whole run on this machine failed on coverage alone (``tile_8_signoff.txt``).
