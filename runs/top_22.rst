@@ -29,15 +29,9 @@ The crossing check, with the entry for ``hresetn`` of scheme reset, failed on th
 The route that did not close
 ----------------------------
 
-Both layouts of the new netlist went through global route with no overflow, and the congestion read the same as the frozen RTL's (1.7% of the die above 100%, the tightest gcell at (175.6, 132.2) um at 126%). The detailed router then went the same way on both in its first two starts, and rested after the second (``DRT-9976``, top_22b below):
+Both layouts of the new netlist went through global route with no overflow, and the congestion read the same as the frozen RTL's (1.7% of the die above 100%, the tightest gcell at (175.6, 132.2) um at 126%). The detailed router then went the same way on both in its first two starts, and rested after the second (top_22b below).
 
-.. code-block:: text
-
-   [INFO DRT-0199]   Number of violations = 148769.
-   [INFO DRT-0199]   Number of violations = 526104.
-   [INFO DRT-0199]   Number of violations = 165017.
-   [WARNING DRT-9910] 165017 violations are left after 2 rounds; this layout does not close.
-   [WARNING DRT-9976] 2 start(s) in a row left 165017 violations or more, and the router rests.
+After the first routing left 225,335 violations, the second start went 148,769, 526,104 and 165,017, and the router then stopped and would route no further without a change of the layout, its rules, effort or seed (log excerpt in tools/logs/top_22_route.txt).
 
 The frozen RTL, laid out again on this machine from the files of commit c7a91bb in a work tree (2026-12-25, 04:46 to 05:53, beside the other runs), reproduced top_21 exactly (placement -82.6 ps, clock tree -7.6 ps, route -20.2 ps and -515.0 ps TNS with 0 violations in 1,434 s, final -4.4 ps, +8.5 ps, 297,240 um2). Its second start went 143,604, 464,432, 250,375, 148,037, 104,065 and on to 0. We read this as the flow having been at the router's edge all along, so that a placement which differs by chance can push it over.
 
@@ -61,7 +55,7 @@ The violations left are 55,117 shorts on M7 and 14,433 on M6, 19,838 cut spacing
    * - a second call with another seed on the rested wires
      - 107,089, 550,651, 58,974, 61,603, then rests again
 
-A functional ECO of the routed top_21 with the new netlist was also tried (``update_layout``): its solver found that only 20 inputs of registers, blocks and ports change, but it took the scan flops of the synthesized netlist for new kinds (14,907 flops) and stopped on a planned tree's dont_touch inverter, so it would have needed the scan chains carried into the netlist first. It was not pursued.
+A functional ECO of the routed top_21 with the new netlist was also tried, with the layout tool's command that has a routed design take on a new netlist: its solver found that only 20 inputs of registers, blocks and ports change, but it took the scan flops of the synthesized netlist for new kinds (14,907 flops) and stopped on a planned tree's dont_touch inverter, so it would have needed the scan chains carried into the netlist first. It was not pursued.
 
 The fix: M5 for the trees
 -------------------------
