@@ -515,3 +515,39 @@ four-state runs had stopped at elaboration. With them listed, all four runs pass
 in the four-state simulator (``tools/sim4.sh seaspray_tb tb/seaspray_tb.f
 +test=NAME``). The model's self-checks were not rerun, because no case file
 changed. Not run: the gate-level runs and every layout check.
+
+Survivor 28 against the repaired slave
+--------------------------------------
+
+The repair of the fabric reset (commit eeaf76b) renumbered mutant 27 to 28 and gave
+``channel_done`` a fourth reader in ``rtl/seaspray_ahb_slave.sv``: ``status_fresh``,
+which the ``hclk`` reset clears and the first ``done`` after it sets, and which holds
+the first status read after ``hresetn`` until then. This section reads the mutant's
+argument again with that reader; no run was made for it.
+
+The mutant's ``done`` is ``peer_alive && acknowledge_sync`` in every state. Its extra
+pulses come in SETTLE and DRAIN only, as argued under mutant 25 above.
+
+- An extra pulse in DRAIN right after a genuine ``done`` sets ``status_fresh`` again,
+  which that ``done`` has already set.
+- The other extra pulses would need ``acknowledge_sync`` high after the request side's
+  reset. ``rst_n`` of the request side follows ``hresetn`` through the two
+  synchronizer registers and one pipeline register, and ``request`` falls on the first
+  edge that sees it low.
+- The answering side (``rtl/seaspray_handshake_response.sv``) raises ``acknowledge``
+  only while its synchronized ``request`` is high. It drops ``acknowledge`` on the
+  third ``clk`` edge after ``request`` falls: two edges through ``u_request_sync`` and
+  one in ANSWER. That is 3 ns with ``clk`` at 1.0 GHz, within one cycle of ``hclk``.
+- ``hresetn`` must be held low for at least 16 cycles of ``hclk`` (specification,
+  Clocks and resets). ``acknowledge_sync`` and ``peer_alive`` are reset with the
+  request side and fill only after the release. By then ``acknowledge`` has been low
+  for about 15 cycles of ``hclk``.
+- So ``acknowledge_sync`` stays low through SETTLE and DRAIN after a reset. The mutant
+  sets ``status_fresh`` no earlier than the original does, and a status read cannot
+  return the cleared response.
+
+What would expose it is a ``hresetn`` pulse of one ``hclk`` cycle, timed so that
+``request`` falls on the edge where the answering side raises ``acknowledge``. The
+sampled ``acknowledge`` could then still be high on the first edge after the release.
+That is shorter than the specification allows. The bench does not drive it, and the
+mutant stays a survivor.
