@@ -198,7 +198,7 @@ Bands go to slots in a serpentine, so every band's neighbours are one slot away.
 Hub
 ~~~
 
-The hub (sequencer, broadcast, step unit with the reduction and divider, weight memory, bank bridge and the slope reader's output register) sits in a 120 um box in the spine, east of the keep-out. The flow searches the spine for the point whose farthest tile control edge is nearest, which is 643.8 um away, and centres the box and the weight memory there. Soft placement blockages keep the placer's cells 4 um off the weight memory's pin edge and 1.5 um off its other edges; in run top_9 they did not lower the router's violations at its edges, and the wires that climb to M5 and M6 right at the pin edge are the likelier cause (runs/top_9.rst). The slope reader's ``rhs_`` register belongs to the hub because the ``rhs_`` bus goes to every tile as the broadcast does, while the rest of the reader stays by the slope macros. Each bank wrapper is held in its own slot and the estimate staging at the east end of the spine. These regions are groups of cells by name, and the placement script puts the cells back into them after each repair, because resized and rebuilt cells leave their group. Repair's new buffers go the other way: they take their driver's group, and the detailed placer then pulled them into its region, off the way between the units (run top_7). They are taken out of the groups before each legalization.
+The hub (sequencer, broadcast, step unit with the reduction and divider, weight memory, bank bridge and the slope reader's output register) sits in a 120 um box in the spine, east of the keep-out. The flow searches the spine for the point whose farthest tile control edge is nearest, which is 643.8 um away, and centres the box and the weight memory there. Soft placement blockages keep the placer's cells 4 um off the weight memory's pin edge and 1.5 um off its other edges; in run top_9 they did not lower the router's violations at its edges, and the wires that climb to M5 and M6 right at the pin edge are the likelier cause (runs/top_9.rst). The slope reader's ``rhs_`` register belongs to the hub because the ``rhs_`` bus goes to every tile as the broadcast does, while the rest of the reader stays by the slope macros. Each bank wrapper is held in its own slot and the estimate staging at the east end of the spine. These regions are groups of cells by name, and the placement script puts the cells back into them after each repair, because resized and rebuilt cells leave their group. Repair's new buffers go by where they stand: repair gives them their driver's group, and the detailed placer then pulled them into its region, off the way between the units (run top_7); left in no group, those put inside a fence were pushed out of it, and in run top_22 the hold chains into the slope reader's registers filled the 12 um margin west of the slope fence to 90%, where 64 of the router's 77 violations stayed. Before each legalization every repair buffer therefore joins the group of the fence that holds its place, or none outside the fences. With that rule (run top_23) the margin holds 50 to 61% at global route, the placed setup slack went from -112.9 to +18.4 ps and the first detailed route ended with no violation.
 
 Each band's x copy (``band_x``) joins its bank wrapper's region, beside the tile's write data pins, because the tile drives it late in its cycle. In run top_7 the placer had put both copies of band 15 near the east edge, 915 um from the tile. The estimate copy after it (``est_x``) holds a point on the spine's middle line, midway along the way from the wrapper to the estimate staging, so that each of its two cycles covers half the way.
 

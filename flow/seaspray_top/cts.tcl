@@ -88,7 +88,7 @@ estimate_parasitics -placement
 puts "SLVT cells returned to LVT: [cap_slvt_share 0.27]"
 join_all_units
 join_members
-puts "repair buffers freed from the unit groups: [free_repair_buffers]"
+puts "repair buffers that changed group: [free_repair_buffers]"
 detailed_placement
 check_placement
 

@@ -236,8 +236,8 @@ proc mend_moves {} {
   if {$worst > $::mend_worst_move} { set ::mend_worst_move $worst }
   return $worst
 }
-# free_repair_buffers takes every numbered buffer out of the unit groups; the mend
-# buffers go back into their load's group.
+# free_repair_buffers gives every numbered buffer the group of the fence where it
+# stands; the mend buffers take that of the fence that holds their aimed place.
 proc regroup_mends {} {
   set block [ord::get_db_block]
   foreach aim $::mend_aims {
@@ -370,7 +370,7 @@ if {$pad_clock || [dict get $misses setup] || [dict get $misses hold] || [dict g
     set upsized [upsize_limit_drivers 5]
     set mended [buffer_stuck_loads]
   }
-  puts "repair buffers freed from the unit groups: [free_repair_buffers]"
+  puts "repair buffers that changed group: [free_repair_buffers]"
   regroup_mends
   detailed_placement
   puts [format "mend buffers: worst move %.1f um" [mend_moves]]
@@ -454,7 +454,7 @@ if {$repaired} {
     global_route -start_incremental
     incr upsized [upsize_limit_drivers 2]
     incr mended [buffer_stuck_loads]
-    puts "repair buffers freed from the unit groups: [free_repair_buffers]"
+    puts "repair buffers that changed group: [free_repair_buffers]"
     regroup_mends
     detailed_placement
     puts [format "mend buffers: worst move %.1f um" [mend_moves]]

@@ -39,7 +39,7 @@ report_broadcast $reports/groute_before_broadcast.txt slow
 # since only a full route reports its overflow.
 repair_timing -setup
 repair_timing -hold -hold_margin 10
-puts "repair buffers freed from the unit groups: [free_repair_buffers]"
+puts "repair buffers that changed group: [free_repair_buffers]"
 detailed_placement
 check_placement
 check_supplies

@@ -153,7 +153,7 @@ estimate_parasitics -placement
 puts "SLVT cells returned to LVT: [cap_slvt_share 0.27]"
 join_all_units
 join_members
-puts "repair buffers freed from the unit groups: [free_repair_buffers]"
+puts "repair buffers that changed group: [free_repair_buffers]"
 foreach inst [concat $tree_buffers $estimate_copies] { $inst setPlacementStatus PLACED }
 detailed_placement
 foreach inst $tree_buffers { $inst setPlacementStatus FIRM }

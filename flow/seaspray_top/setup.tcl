@@ -77,22 +77,47 @@ proc join_members {} {
   return $members
 }
 
-# Repair's new buffers take their driver's group, and the detailed placer then pulls
-# them into its region, away from the way that they were put on. They leave the groups
-# here, before each legalization. Their names are a word and a number, unlike the units'
-# cells and the planned trees' buffers.
+# Repair's new buffers take their driver's group, and the detailed placer then pulled
+# them into its region, away from the way that they were put on (run top_7). Left in no
+# group, those that repair put inside a fence were pushed out of it: in run top_22 the
+# hold chains into the slope reader's registers, put by their loads in the slot between
+# the slope macros, stood in the 12 um margin west of the slope fence, 40 um and more
+# from their loads, and filled it to 90% where 64 of the router's 77 violations stayed.
+# Before each legalization every repair buffer therefore joins the group of the fence
+# that holds the place where it stands, or no group outside the fences. Their names are
+# a word and a number, unlike the units' cells and the planned trees' buffers.
 proc free_repair_buffers {} {
-  set freed 0
-  foreach group [[ord::get_db_block] getGroups] {
-    foreach inst [$group getInsts] {
-      set name [$inst getName]
-      if {[regexp {^[a-z_]+[0-9]+$} $name] && ![regexp {^(broadcast|clock)_} $name]} {
-        $group removeInst $inst
-        incr freed
-      }
+  set block [ord::get_db_block]
+  set fences {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] != 1} { error "fence [$region getName] has [llength $groups] groups" }
+    foreach box [$region getBoundaries] {
+      lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
     }
   }
-  return $freed
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^[a-z_]+[0-9]+$} $name] || [regexp {^(broadcast|clock)_} $name]} continue
+    set place [$inst getBBox]
+    set x [expr {([$place xMin] + [$place xMax]) / 2}]
+    set y [expr {([$place yMin] + [$place yMax]) / 2}]
+    set fence_group NULL
+    foreach fence $fences {
+      lassign $fence x0 y0 x1 y1 group
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set fence_group $group
+        break
+      }
+    }
+    set group [$inst getGroup]
+    if {$group eq $fence_group} continue
+    if {$group ne "NULL"} { $group removeInst $inst }
+    if {$fence_group ne "NULL"} { $fence_group addInst $inst }
+    incr moved
+  }
+  return $moved
 }
 
 # The flops of a band register, in bit order
