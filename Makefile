@@ -18,7 +18,7 @@ TOP_SYNTH = build/synth/seaspray_top
 .PHONY: synth-tile floorplan-tile pdn-tile place-tile cts-tile groute-tile route-tile eco-tile final-tile views-tile
 .PHONY: picture-tile route-picture-tile check-tile signoff-tile
 .PHONY: synth-top floorplan-top pdn-top place-top route-trial-top cts-top check-clock-top route-trial-cts-top
-.PHONY: groute-top route-top eco-top final-top bumps-top picture-top route-picture-top check-top grid-trial-top views-top handoff-top
+.PHONY: groute-top route-top eco-top ports-top final-top bumps-top picture-top route-picture-top check-top grid-trial-top views-top handoff-top
 .PHONY: early-tile early-top ci-layout ci-equivalence
 
 all: tile top
@@ -205,9 +205,16 @@ TOP_MACROS = fakeram_256x128 fakeram7_256x256 fakeregfile_128x64
 TOP_GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(TOP_MACROS),$(PLATFORM)/lef/$(macro).lef) $(TILE)/views/seaspray_tile.lef
 TOP_GDS_CELLS = $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TILE)/final.gds
+# Port buffers that the repairs left out, mended on the routed layout
+ports-top: $(TOP)/ports.odb
+$(TOP)/ports.stamp: $(TOP)/eco.odb FORCE
+	@$(STAMP) $@ $(TOP)/eco.def $(TOP_SETUP) flow/seaspray_top/broadcast.tcl flow/seaspray_top/routing.tcl flow/seaspray_top/ports.tcl
+$(TOP)/ports.odb: $(TOP)/ports.stamp
+	$(call layout,flow/seaspray_top/ports.tcl,$(TOP)/ports.log)
+
 final-top: $(TOP)/final.gds
-$(TOP)/final.stamp: $(TOP)/eco.odb $(TILE)/final.gds FORCE
-	@$(STAMP) $@ $(TOP)/eco.def $(TILE)/final.def $(TOP_SETUP) flow/seaspray_top/broadcast.tcl flow/seaspray_top/final.tcl flow/lib/stream_gds.py
+$(TOP)/final.stamp: $(TOP)/ports.odb $(TILE)/final.gds FORCE
+	@$(STAMP) $@ $(TOP)/ports.def $(TILE)/final.def $(TOP_SETUP) flow/seaspray_top/broadcast.tcl flow/seaspray_top/final.tcl flow/lib/stream_gds.py
 $(TOP)/final.gds: $(TOP)/final.stamp
 	$(call layout,flow/seaspray_top/final.tcl,$(TOP)/final.log)
 	$(STAGE_TIME) -o $(TOP)/gds.log klayout -zz -r flow/lib/stream_gds.py -rd def=$(TOP)/final.def -rd out=$@ \
