@@ -91,3 +91,8 @@ top_22,clock tree,-21.4,-71.4,-13.8,,not routed,295588
 top_22,global route,-59.5,-623.9,7.7,0,not routed,296467
 top_22,detailed route,-53.5,-1109.6,1.8,0,117,
 top_22,routed ECO,9.2,0.0,9.9,0,77,296829
+top_23,placement,18.4,0.0,0.8,,not routed,293586
+top_23,clock tree,-28.7,-817.3,0.7,,not routed,295515
+top_23,global route,-62.6,-527.9,8.7,0,not routed,296688
+top_23,detailed route,-44.2,-638.3,5.2,0,0,
+top_23,routed ECO,5.3,0.0,10.0,0,0,297048
