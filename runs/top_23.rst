@@ -80,3 +80,27 @@ Hand-off views
 --------------
 
 ``make views-top handoff-top`` wrote the five views again from this layout (commit 459b241) and once more after the port-buffer stage (commit 4055620). The LEF abstract is unchanged from top_22's. The SDC's port budgets and the three timing models follow the new clock arrivals.
+
+Sign-off, in parts
+------------------
+
+The logs are in ``top_23_signoff.txt``. The tile's whole run on this machine (``tile_9_signoff.txt``, 10:26 to 13:39) gave SIGNOFF PASS with 27 checks on the tile GDS and RTL that top_23 uses.
+
+On the layout before the port-buffer stage:
+
+- Slack passed all 36 items, with setup +7.0 ps at SS and hold +8.7 ps at FF.
+- Electrical passed 12 of 13 items and failed ``port_buffers``.
+- Lock, rebuilt, size, structure, design, bench, rtl and placement passed.
+- Levels passed, on the tile's run above, and goals passed 4 of 4.
+
+On the final layout:
+
+- Lock, rebuilt, size, structure, design, bench, rtl and crossings (7 of 7) passed.
+- The slack and electrical run was still in its shift mode's sessions when the project landed. Its functional sessions' reports read the same setup and hold as before the stage.
+- The run of the layout checks (lvs, grid, macros, parasitics, corners, clocks, sdc, constrained, exceptions, antenna, placement, levels, goals) was also still running.
+
+Stopped or not run:
+
+- The deck's run on the layout before the stage was stopped after 334 of its 1,296 windows. It would have ended after landing, on a GDS that the stage then replaced.
+- The power and drop run on the final layout was stopped after nine minutes, when swap use passed 20 GB.
+- Routing, equiv and gatesim did not run on top_23.
