@@ -96,8 +96,8 @@ On the layout before the port-buffer stage:
 On the final layout:
 
 - Lock, rebuilt, size, structure, design, bench, rtl and crossings (7 of 7) passed.
-- The slack and electrical run was still in its shift mode's sessions when the project landed. Its functional sessions' reports read the same setup and hold as before the stage.
-- The run of the layout checks (lvs, grid, macros, parasitics, corners, clocks, sdc, constrained, exceptions, antenna, placement, levels, goals) was also still running.
+- Slack passed all 36 items again, with the same setup and hold, and electrical passed all 13 items, port buffers included. The port-buffer stage mended what it was written for.
+- The run that also held the layout checks (lvs, grid, macros, parasitics, corners, clocks, sdc, constrained, exceptions, antenna, placement, levels, goals) had its own process ended by the out-of-memory killer at about 16:16, beside the slack run. None of those items is judged on the final layout.
 
 Stopped or not run:
 
