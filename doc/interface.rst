@@ -112,7 +112,7 @@ Frame control
 AHB-Lite slave
 --------------
 
-The slave decodes ``haddr[16:0]`` and ignores the higher bits. It supports word transfers only. Every transfer with ``hsize`` other than 2, with ``haddr[1:0]`` not zero, or to an address not listed below gets an ERROR response. ``hburst``, ``hprot`` and ``hmastlock`` are ignored. IDLE and BUSY transfers get a zero-wait OKAY. ERROR is the two-cycle response of the protocol. Register and weight memory transfers have no wait states, except the first transfer after ``hresetn`` (Resets). Bank transfers and writes to EVENTS cross to ``clk`` and hold ``hreadyout`` low until the ``clk`` side has answered.
+The slave decodes ``haddr[16:0]`` and ignores the higher bits. It supports word transfers only. Every transfer with ``hsize`` other than 2, with ``haddr[1:0]`` not zero, or to an address not listed below gets an ERROR response. ``hburst``, ``hprot`` and ``hmastlock`` are ignored. IDLE and BUSY transfers get a zero-wait OKAY. ERROR is the two-cycle response of the protocol. Register and weight memory transfers have no wait states, except in the first 13 cycles of ``hclk`` after ``hresetn`` (Resets). Bank transfers and writes to EVENTS cross to ``clk`` and hold ``hreadyout`` low until the ``clk`` side has answered.
 
 On the ``clk`` side the bank bridge answers five cycles after it takes a bank command. A read asks for the bank port, reads the row in one stalled cycle, has the bank wrapper register the word in the next cycle and brings it to the hub in the cycle after. A write reads the row and writes it back with the word merged in, in two stalled cycles, and answers at the same time as a read. The bridge does not wait for other stalls, so this holds during a frame as well. The slave sends a status poll in every free slot of the crossing, and a poll's handshake takes 8 cycles of ``hclk``. A bank access therefore first waits for the poll in flight to end, for up to 7 cycles, and then takes 5 to 7 cycles for its own handshake, so it holds ``hreadyout`` low for 5 to 14 cycles of ``hclk``, read or write, during a frame too.
 
@@ -218,4 +218,4 @@ Resets
    * - ``hresetn`` low
      - CONTROL is cleared and the grant is released; STATUS, EVENTS and the counters keep the ``clk`` side's values; a transfer in its data phase when ``hresetn`` falls may still be carried out in the next three cycles of ``hclk``, at the address it gave and with whatever ``hwdata`` then holds, and nothing else is written; a bank access in flight on the ``clk`` side is completed there and its result dropped; the slave answers OKAY with ``hreadyout`` high
    * - after ``hresetn`` rises
-     - the first transfer is honoured, also one whose address phase is sampled on the first rising edge of ``hclk`` with ``hresetn`` high; it waits until the first status poll after the reset has returned, so it ends at most 13 cycles of ``hclk`` after that edge (12 wait states with ``clk`` at 1.0 GHz and ``hclk`` at 250 MHz); from then on the status registers read the ``clk`` side's values
+     - the first transfer is honoured, also one whose address phase is sampled on the first rising edge of ``hclk`` with ``hresetn`` high; a transfer that begins before the first status poll after the reset has returned waits for it, so a register or weight memory transfer ends at most 13 cycles of ``hclk`` after that edge (12 wait states with ``clk`` at 1.0 GHz and ``hclk`` at 250 MHz), while a bank transfer or EVENTS write takes its usual wait after the poll in flight; from then on the status registers read the ``clk`` side's values
