@@ -162,9 +162,10 @@ module seaspray_ahb_slave
   assign response_barrier_cycles = response[31:0];
 
   // address phase
-  // These registers load on every hready, in reset too, and are read only in FIRST.
+  // A transfer reads these until it ends, so they load only while none is held. An
+  // interconnect whose select resets with hresetn raises hready while we still hold one.
   always_ff @(posedge hclk) begin
-    if (hready) begin
+    if (hready && hreadyout) begin
       phase_addr <= haddr[16:2];
       phase_write <= hwrite;
       phase_word <= (hsize == 3'b010) && (haddr[1:0] == 2'b00);

@@ -104,8 +104,13 @@ module seaspray_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  // single slave on the bus
-  assign hready = hreadyout;
+  // Single slave on the bus, or with default_slave_model set, an interconnect whose
+  // data-phase select resets with hresetn to a default slave that answers at once.
+  // hready is then high from the fall of hresetn until the next transfer to us.
+  bit default_slave_model = 1'b0;
+  logic slave_selected = 1'b0;
+
+  assign hready = default_slave_model && (hresetn !== 1'b1 || !slave_selected) ? 1'b1 : hreadyout;
 
   seaspray_top dut (.*);
 
@@ -538,6 +543,14 @@ module seaspray_tb;
       assert (hreadyout === 1'b1 && hresp === 1'b0)
       else $error("slave not answering OKAY with hreadyout high in fabric reset");
     fabric_reset_low_cycles <= hresetn === 1'b0 ? fabric_reset_low_cycles + 1 : 0;
+
+    // The interconnect's select is kept here and not in a process of its own,
+    // because a new process moves the seeds of the bench's random streams.
+    if (hresetn !== 1'b1)
+      slave_selected <= 1'b0;
+    else if (hready === 1'b1)
+      slave_selected <= hsel === 1'b1;
+
     if (hresetn !== 1'b1)
       idle_data_phase <= 1'b0;
     else if (hready === 1'b1)
@@ -1585,8 +1598,138 @@ module seaspray_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // recovery: compute resets in every phase, weight rewrites racing frame_start
-  // and status across fabric resets
+  // fabric resets under a waiting transfer
+
+  localparam int WAITING_BANK_READ    = 0;
+  localparam int WAITING_BANK_WRITE   = 1;
+  localparam int WAITING_EVENTS_WRITE = 2;
+
+  // Bits 4:0 of the kept word are neither 0x00 nor 0x1f, the two values that hwdata
+  // carries in these resets, so a write of hwdata always shows.
+  localparam logic [31:0] UNLISTED_ADDR = 32'h0_0400;
+  localparam logic [31:0] KEPT_WORD     = 32'h4c33_7a1b;
+
+  function automatic string waiting_name(int kind);
+    case (kind)
+      WAITING_BANK_READ: return "bank read";
+      WAITING_BANK_WRITE: return "bank write";
+      default: return "EVENTS write";
+    endcase
+  endfunction
+
+  // A frame_start with no frame queued sets START_DISCARDED.
+  task automatic set_start_discarded(string label);
+    logic [31:0] events;
+    longint unsigned start;
+    pulse_frame_start();
+    start = cycle;
+    do begin
+      reg_read(EVENTS_ADDR, events);
+    end while (events[START_DISCARDED] !== 1'b1 && cycle - start < 2000);
+    check(events[START_DISCARDED] === 1'b1, $sformatf("%s: START_DISCARDED not set (EVENTS %h)", label, events));
+  endtask
+
+  // hresetn falls fall cycles into the data phase of a crossing transfer, and the
+  // master in reset then drives an IDLE write to idle_addr. The waiting transfer may
+  // still be carried out with the hwdata of the reset, so a waiting EVENTS write gets
+  // bits 4:0 clear and cannot take START_DISCARDED. The others get them set, so that
+  // any EVENTS clear sent for the idle bus does.
+  task automatic reset_under_wait(int kind, logic [31:0] idle_addr, bit granted, int offset, int fall);
+    logic [31:0] idle_data;
+    logic [31:0] data;
+    logic [31:0] events;
+    int response;
+    bit waiting;
+    string label;
+    label = $sformatf("fabric reset %0d cycles into a waiting %s from offset %0d, idle bus at %h", fall,
+                      waiting_name(kind), offset, idle_addr);
+    if (granted)
+      label = {label, " with the grant"};
+    idle_data = $urandom;
+    idle_data[4:0] = kind == WAITING_EVENTS_WRITE ? 5'h00 : 5'h1f;
+
+    if (granted)
+      take_grant(label);
+    repeat (offset) @(negedge hclk);
+
+    // the waiting transfer
+    fork
+      begin
+        logic [31:0] unused;
+        int unused_response;
+        case (kind)
+          WAITING_BANK_READ: bank_read(1, 220, 0, unused, unused_response);
+          WAITING_BANK_WRITE: bank_write(1, 220, 0, 32'h1357_9bdf, unused_response);
+          default: ahb_transfer(1'b1, EVENTS_ADDR, 32'h0, unused, unused_response);
+        endcase
+      end
+    join_none
+    @(posedge hclk iff hsel === 1'b1 && hready === 1'b1);
+    repeat (fall) @(negedge hclk);
+    waiting = hreadyout === 1'b0;
+    hresetn = 1'b0;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    haddr = idle_addr;
+    hwrite = 1'b1;
+    hwdata = idle_data;
+    check(waiting, {label, ": the transfer was no longer waiting"});
+    repeat (16) @(negedge hclk);
+    hresetn = 1'b1;
+
+    // kept word and EVENTS
+    bank_read(9, 231, 2, data, response);
+    check(response == OKAY, $sformatf("%s: first transfer after the reset: %s", label, response_name(response)));
+    check(ahb_waits <= FIRST_TRANSFER_WAITS, $sformatf("%s: first transfer after the reset took %0d wait states",
+                                                       label, ahb_waits));
+    check(data === KEPT_WORD, $sformatf("%s: bank 9 row 231 word 2 reads %h, expected %h", label, data, KEPT_WORD));
+    reg_read(EVENTS_ADDR, events);
+    check(events === 32'(1 << START_DISCARDED), $sformatf("%s: EVENTS %h, expected %h", label, events,
+                                                          32'(1 << START_DISCARDED)));
+
+    // Restore what a failure lost, so that the next case stands alone.
+    if (data !== KEPT_WORD) begin
+      take_grant(label);
+      bank_write(9, 231, 2, KEPT_WORD, response);
+      release_grant(label);
+    end
+    if (events[START_DISCARDED] !== 1'b1)
+      set_start_discarded(label);
+  endtask
+
+  // The access waits behind a status poll of 8 cycles, so each setup starts it on
+  // eight successive cycles and drops hresetn 1 to 4 cycles into its data phase in
+  // turn. The fall then meets every other cycle of the poll twice.
+  task automatic fabric_resets_under_waits();
+    int kinds [6];
+    logic [31:0] idle_addresses [6];
+    bit granted [6];
+    logic [31:0] kept_addr;
+    logic [31:0] data;
+    int response;
+    kept_addr = bank_addr(9, 231, 2);
+    kinds = '{WAITING_BANK_READ, WAITING_BANK_WRITE, WAITING_EVENTS_WRITE, WAITING_BANK_READ, WAITING_BANK_WRITE,
+              WAITING_BANK_READ};
+    idle_addresses = '{kept_addr, kept_addr, kept_addr, STATUS_ADDR, UNLISTED_ADDR, UNLISTED_ADDR};
+    granted = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0};
+
+    take_grant("grant for the kept word");
+    bank_write(9, 231, 2, KEPT_WORD, response);
+    bank_read(9, 231, 2, data, response);
+    check(response == OKAY && data === KEPT_WORD, $sformatf("bank 9 row 231 word 2 reads %h after its write", data));
+    release_grant();
+    set_start_discarded("before the fabric resets under waits");
+
+    default_slave_model = 1'b1;
+    for (int n = 0; n < 6; n++)
+      for (int offset = 0; offset < 8; offset++)
+        reset_under_wait(kinds[n], idle_addresses[n], granted[n], offset, 1 + offset % 4);
+    default_slave_model = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // recovery: compute resets in every phase, weight rewrites racing frame_start,
+  // status across fabric resets and fabric resets under waiting transfers
 
   // Weights written with the grant and frame_start around the release: the
   // frame must use the new weights.
@@ -1688,6 +1831,7 @@ module seaspray_tb;
 
     check_pupil_rows(0, 96, "after the compute resets");
     status_across_fabric_resets();
+    fabric_resets_under_waits();
     require_frames(4);
   endtask
 
