@@ -96,3 +96,8 @@ top_23,clock tree,-28.7,-817.3,0.7,,not routed,295515
 top_23,global route,-62.6,-527.9,8.7,0,not routed,296688
 top_23,detailed route,-44.2,-638.3,5.2,0,0,
 top_23,routed ECO,5.3,0.0,10.0,0,0,297048
+top_24,placement,-41.4,-41.4,-3.6,,not routed,293795
+top_24,clock tree,-58.9,-5806.9,0.5,,not routed,295838
+top_24,global route,-3.9,-6.7,8.4,0,not routed,296997
+top_24,detailed route,-13.5,-241.3,5.6,0,0,
+top_24,routed ECO,7.5,0.0,9.5,0,0,297950

@@ -1,0 +1,78 @@
+Top run 24: the slave's address-phase registers hold while a transfer is held
+==============================================================================
+
+Top_23 left the AHB-Lite slave with a fault that only an interconnect whose data-phase select resets with ``hresetn`` shows. Such an interconnect raises ``hready`` as soon as ``hresetn`` falls, while the slave may still hold a bank access or EVENTS write with ``hreadyout`` low. The slave's address-phase registers (``phase_addr``, ``phase_write``, ``phase_word``) loaded on every ``hready``, so they took the idle bus's address and direction. In the three cycles before the synchronized reset the waiting access was then sent over the crossing with them. A bank word that nobody addressed was written, or, for an idle address outside the banks, an EVENTS clear of ``hwdata[4:0]`` went out. The Resets row of the interface allows only the waiting transfer itself, at its own address.
+
+The change (commit 24900fd)
+---------------------------
+
+The three registers now load on ``hready`` with ``hreadyout`` high, that is, only while the slave holds no transfer. Every reader of them (the decode in FIRST and the crossing command in CROSS) keeps the transfer's own address until the transfer ends. No other register is read by a transfer after its address phase. ``hwdata`` is read as the bus gives it, which the Resets row allows.
+
+The testbench gained a switch, off by default, that models such an interconnect, and the recovery run a sequence with it. A bank read, a bank write or an EVENTS write waits on the crossing, and ``hresetn`` falls 1 to 4 cycles into its data phase, at eight successive start cycles. The master in reset drives an IDLE write to a kept bank word, to STATUS or to an unlisted address, with and without the grant. After 16 cycles of reset the kept word must read as written and EVENTS must still hold START_DISCARDED alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run on the RTL
+     - Slave before the change
+     - Slave after it
+   * - recovery, new sequence (48 cases)
+     - BENCH FAIL, 13 failures (kept word overwritten, START_DISCARDED cleared)
+     - BENCH PASS
+   * - sign-off bench (``--only bench``)
+     - 7 of 8 items
+     - 8 of 8 items
+   * - workload, traffic, cases
+     - pass
+     - pass, with the same logs as before
+
+A failing line on the slave before the change::
+
+   BENCH FAIL recovery at cycle 346100: fabric reset 4 cycles into a waiting bank read from offset 3, idle bus at 00019e78 with the grant: bank 9 row 231 word 2 reads 7821c1df, expected 4c337a1b
+
+The layout
+----------
+
+The top ran again from synthesis at eight threads on 2026-12-25, from 19:45 to 21:03, with the files of commit 24900fd. The tile's build is unchanged (its synthesis inputs hash to the same stamp), so top_24 uses the tile GDS and views of tile_9's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Other (top_23 in brackets)
+   * - placement
+     - -41.4
+     - -3.6
+     - TNS -41.4 ps (+18.4 ps, TNS 0); area 293,795 um2 (293,586)
+   * - clock tree
+     - -58.9
+     - +0.5
+     - TNS -5,806.9 ps (-28.7 ps, TNS -817.3 ps)
+   * - global route, after repair
+     - -3.9
+     - +8.4
+     - overflow 0 (-62.6 ps, overflow 0)
+   * - detailed route
+     - -13.5
+     - +5.6
+     - 0 router violations in 620 s (0 in 682 s), no wiring fault, no antenna violation
+   * - routed ECO
+     - +7.5
+     - +9.5
+     - 0 router violations; clock spread 93.4 ps after 142 pads (91.3 ps after 90); one wiring fault, a loop; ECO 2,824 s (2,144 s)
+   * - port-buffer stage and final
+     - +7.5
+     - +9.5
+     - 3 ports mended (2); 0 router violations; area 297,950 um2 (297,048)
+
+The placed setup is limited by ``slope_valid`` into ``u_ingress.dropping``, a port path under the ideal clock, and the final setup by ``slope_data[15]`` into ``u_ingress.buffer_entry[1][207]`` (+7.5 ps), where top_23's was the ``clk`` to ``hclk`` status word.
+
+The detailed route went 78,062, 6,323, 193, 23, 72, 131, 23, 4, 2 and 0 violations. The routed ECO's first route after its repairs left 58 violations, most of them again at x = 12.7 to 12.9 um, the west edge of the slope fence. Its further router calls closed them, and its routed limit round ended at 0 (tools/logs/top_24_route.txt).
+
+The router's wiring check lists one loop after the routed ECO, on ``rhs_data_156_bus_south_2`` in M1 at (538.353, 105.921) um, the output of the fixed broadcast buffer ``broadcast_rhs_data_156_bus_south_2``. A loop joins the net to itself, so it is neither an open nor a short, and the router counts no violation there. It was left in this layout and is listed as open.
+
+The port-buffer stage mended three outputs whose driving cell was not a buffer after the ECO: ``est_data[83]``, ``est_data[85]`` and ``est_data[95]``.
+
+The hand-off views and both pictures were written again from this layout (commit e82dd78).
