@@ -76,3 +76,47 @@ The router's wiring check lists one loop after the routed ECO, on ``rhs_data_156
 The port-buffer stage mended three outputs whose driving cell was not a buffer after the ECO: ``est_data[83]``, ``est_data[85]`` and ``est_data[95]``.
 
 The hand-off views and both pictures were written again from this layout (commit e82dd78).
+
+Sign-off, in parts
+------------------
+
+The logs are in ``top_24_signoff.txt``.
+
+- Lock, rebuilt (5 of 5), size, structure, design, rtl, bench (8 of 8), placement and goals (4 of 4) passed. Coverage (3 of 3) and mutants (3 of 3) passed, with the same five survivors as before the change.
+- Electrical passed 13 of 13 items, port buffers included.
+- Slack passed 34 of 36 items, with setup +7.1 ps at SS. Hold failed at FF in both modes by 2.8 ps, at one endpoint of 41,120 (below).
+- Levels failed at first, because the tile's whole run (tile_9) was made on the slave before the change. The tile is tested through the top's bench, so its record names every RTL file. The tile's whole run was started again.
+
+The hold miss
+-------------
+
+Sign-off reads -2.83 ps on the scan hop from ``u_bank_00.bank_addr[7]`` (QN) to the SI pin of ``u_slope_2.hold_data[8]``, in both modes at FF. The chain's stitching joins a register of bank 0, in the north half, to one of the slope reader's, in the south half, through three buffers (``rebuffer2853``, ``rebuffer2854``, ``hold61528``). The flow's final report read +9.5 ps as its worst hold, and a scratch session of the layout tool with the fast corner alone and the flow's own fast SPEF reads +11.2 ps on this path (tools/logs/top_24_hold.txt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - At FF (ps)
+     - Flow's parasitics
+     - Sign-off
+   * - launch clock at ``u_bank_00.bank_addr[7]``
+     - 485.8
+     - 521.6
+   * - capture clock at ``u_slope_2.hold_data[8]``
+     - 571.9
+     - 624.5
+   * - capture minus launch
+     - 86.1
+     - 102.9
+   * - clock reconvergence credit
+     - 18.7
+     - 20.3
+   * - data path, clock to SI
+     - 90.9
+     - 92.1
+   * - slack
+     - +11.2
+     - -2.8
+
+The loads on the clock buffers are within 2 fF of each other in the two reports, while each long stage of the trees is slower at sign-off, for example 42.1 ps against 34.3 ps from ``clock_trunk_3`` to ``clock_branch``. The difference therefore lies in the wires' resistance, which the flow's extraction gives lower than sign-off's on the long clock wires. It grows with the length of tree that the two clocks do not share. The capture path here runs the south tree to the slope registers, with 58 ps in one stage, so this hop, the latest capture against an early launch, loses 14 ps between the flow and sign-off. The ECO's hold margin of 10 ps does not cover that.
+
+A repair has to add about 3 ps and a margin on this SI pin, or a margin that follows the unshared length of the clock paths in the ECO's hold repair. Either changes the routed layout, after which slack, the layout checks and DRC must run again. That did not fit in this session, so the miss stands open in signoff/pending.
