@@ -50,5 +50,8 @@ Changes after the freeze
    * - eeaf76b
      - the AHB-Lite slave holds the first transfer after ``hresetn`` until the first status answer has refreshed its copies (a crossing transfer's own answer does it), and the raw ``hresetn`` port no longer qualifies its accept, send and transfer-state logic, which now leave reset through the synchronized reset
      - the testbench's new recovery checks failed on the slave before it (EVENTS read 0x00 for 0x08, 30 failures), and sign-off's crossing check with hresetn of scheme reset found 194 crossings from the raw port into 48 command bits, the weight port and the transfer state (runs/top_22.rst)
+   * - 24900fd
+     - the AHB-Lite slave's address-phase registers load only on ``hready`` with ``hreadyout`` high, so a transfer that the slave holds keeps its own address and direction until it ends
+     - behind an interconnect whose select resets with ``hresetn``, ``hready`` rises while the slave holds a transfer, and the waiting access then went over the crossing with the idle bus's address; the testbench's new recovery sequence failed 13 checks on the slave before the change (runs/top_24.rst)
 
 The outline is unchanged.
