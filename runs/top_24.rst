@@ -85,7 +85,9 @@ The logs are in ``top_24_signoff.txt``.
 - Lock, rebuilt (5 of 5), size, structure, design, rtl, bench (8 of 8), placement and goals (4 of 4) passed. Coverage (3 of 3) and mutants (3 of 3) passed, with the same five survivors as before the change.
 - Electrical passed 13 of 13 items, port buffers included.
 - Slack passed 34 of 36 items, with setup +7.1 ps at SS. Hold failed at FF in both modes by 2.8 ps, at one endpoint of 41,120 (below).
-- Levels failed at first, because the tile's whole run (tile_9) was made on the slave before the change. The tile is tested through the top's bench, so its record names every RTL file. The tile's whole run was started again.
+- Levels failed at first, because the tile's whole run (tile_9) was made on the slave before the change. The tile is tested through the top's bench, so its record names every RTL file. The tile's whole run, repeated from 21:26 to 01:09 (``tile_10_signoff.txt``), gave SIGNOFF PASS with 27 checks, and levels then passed.
+- Grid passed 7 of 7. The run that holds lvs, macros, crossings, parasitics, corners, clocks, sdc, constrained and exceptions was still in its shift-mode timing sessions at landing, so those have no verdict on top_24.
+- The deck's run was stopped twice with no item judged: once by the project's memory guard while it cut its windows, and once by hand at about 80 s a window, at which pace it would have ended after the session. The tile's run of the same deck notes that it judges a sample of windows (36 of the tile's 168), which was seen only after the stop. The power and drop run was stopped by the memory guard after 37 minutes. Routing, equiv and gatesim were not run.
 
 The hold miss
 -------------
