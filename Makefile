@@ -18,7 +18,7 @@ TOP_SYNTH = build/synth/seaspray_top
 .PHONY: synth-tile floorplan-tile pdn-tile place-tile cts-tile groute-tile route-tile eco-tile final-tile views-tile
 .PHONY: picture-tile route-picture-tile check-tile signoff-tile
 .PHONY: synth-top floorplan-top pdn-top place-top route-trial-top cts-top check-clock-top route-trial-cts-top
-.PHONY: groute-top route-top eco-top ports-top final-top bumps-top picture-top route-picture-top check-top grid-trial-top views-top handoff-top
+.PHONY: groute-top route-top eco-top ports-top hold-top final-top bumps-top picture-top route-picture-top check-top grid-trial-top views-top handoff-top
 .PHONY: early-tile early-top ci-layout ci-equivalence
 
 all: tile top
@@ -212,9 +212,26 @@ $(TOP)/ports.stamp: $(TOP)/eco.odb FORCE
 $(TOP)/ports.odb: $(TOP)/ports.stamp
 	$(call layout,flow/seaspray_top/ports.tcl,$(TOP)/ports.log)
 
+# Parasitics of the port stage's layout from OpenROAD's extraction, the one that sign-off
+# runs (OpenROAD reads the DEF, not the flow's database)
+RCX_THREADS = 4
+$(TOP)/ports_rcx.stamp: $(TOP)/ports.odb FORCE
+	@$(STAMP) $@ $(TOP)/ports.def $(TOP_GDS_LEFS) flow/seaspray_top/extract.tcl
+$(TOP)/ports_rcx.spef: $(TOP)/ports_rcx.stamp
+	env DEF=$(TOP)/ports.def SPEF=$@ LEFS="$(TOP_GDS_LEFS)" RULES=$(PLATFORM)/rcx_patterns.rules \
+	  $(STAGE_TIME) -o $(TOP)/ports_rcx.log openroad -no_splash -threads $(RCX_THREADS) -exit flow/seaspray_top/extract.tcl \
+	  > $(TOP)/ports_rcx.log 2>&1 || { tail -20 $(TOP)/ports_rcx.log; rm -f $@; exit 1; }
+
+# Hold repair on those parasitics, on the routed layout
+hold-top: $(TOP)/hold.odb
+$(TOP)/hold.stamp: $(TOP)/ports.odb $(TOP)/ports_rcx.spef FORCE
+	@$(STAMP) $@ $(TOP)/ports.def $(TOP)/ports_rcx.stamp $(TOP_SETUP) flow/seaspray_top/broadcast.tcl flow/seaspray_top/routing.tcl flow/seaspray_top/hold.tcl
+$(TOP)/hold.odb: $(TOP)/hold.stamp
+	$(call layout,flow/seaspray_top/hold.tcl,$(TOP)/hold.log)
+
 final-top: $(TOP)/final.gds
-$(TOP)/final.stamp: $(TOP)/ports.odb $(TILE)/final.gds FORCE
-	@$(STAMP) $@ $(TOP)/ports.def $(TILE)/final.def $(TOP_SETUP) flow/seaspray_top/broadcast.tcl flow/seaspray_top/final.tcl flow/lib/stream_gds.py
+$(TOP)/final.stamp: $(TOP)/hold.odb $(TILE)/final.gds FORCE
+	@$(STAMP) $@ $(TOP)/hold.def $(TILE)/final.def $(TOP_SETUP) flow/seaspray_top/broadcast.tcl flow/seaspray_top/final.tcl flow/lib/stream_gds.py
 $(TOP)/final.gds: $(TOP)/final.stamp
 	$(call layout,flow/seaspray_top/final.tcl,$(TOP)/final.log)
 	$(STAGE_TIME) -o $(TOP)/gds.log klayout -zz -r flow/lib/stream_gds.py -rd def=$(TOP)/final.def -rd out=$@ \

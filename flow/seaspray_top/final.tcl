@@ -1,7 +1,7 @@
 # seaspray_top final database, netlist and parasitics for sign-off
 source flow/seaspray_top/setup.tcl
 source flow/seaspray_top/broadcast.tcl
-load_stage $build ports
+load_stage $build hold
 set ::clock_tree_built 1
 set_layout_rules
 
