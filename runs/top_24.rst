@@ -119,7 +119,7 @@ Sign-off reads -2.83 ps on the scan hop from ``u_bank_00.bank_addr[7]`` (QN) to 
      - +11.2
      - -2.8
 
-The loads on the clock buffers are within 2 fF of each other in the two reports, while each long stage of the trees is slower at sign-off, for example 42.1 ps against 34.3 ps from ``clock_trunk_3`` to ``clock_branch``. The difference therefore lies in the wires' resistance, which the flow's extraction gives lower than sign-off's on the long clock wires. It grows with the length of tree that the two clocks do not share. The capture path here runs the south tree to the slope registers, with 58 ps in one stage, so this hop, the latest capture against an early launch, loses 14 ps between the flow and sign-off. The ECO's hold margin of 10 ps does not cover that.
+The loads on the clock buffers are within 2 fF of each other in the two reports, while each long stage of the trees is slower at sign-off, for example 42.1 ps against 34.3 ps from ``clock_trunk_3`` to ``clock_branch``. The difference therefore lies in the wires' resistance, which the flow's extraction gives lower than sign-off's on the long clock wires. (Corrected in runs/top_25.rst: the two extractions give those wires the same resistance, and differ in where they put the capacitance along them.) It grows with the length of tree that the two clocks do not share. The capture path here runs the south tree to the slope registers, with 58 ps in one stage, so this hop, the latest capture against an early launch, loses 14 ps between the flow and sign-off. The ECO's hold margin of 10 ps does not cover that.
 
 Under the flow's parasitics at FF, 402 endpoints have less than 15 ps of hold and 3,487 less than 20 ps, and all but 2 and 5 of them are scan inputs (a scratch census of the final database). A margin of 20 ps on every scan input would therefore add some 3,500 buffers. The miss grows with the unshared clock path, so a margin that follows the difference between capture and launch latency would touch far fewer.
 
