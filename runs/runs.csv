@@ -101,3 +101,5 @@ top_24,clock tree,-58.9,-5806.9,0.5,,not routed,295838
 top_24,global route,-3.9,-6.7,8.4,0,not routed,296997
 top_24,detailed route,-13.5,-241.3,5.6,0,0,
 top_24,routed ECO,7.5,0.0,9.5,0,0,297950
+top_25,hold stage,9.3,0.0,8.3,0,0,
+top_25,final,7.4,0.0,9.5,0,0,297950
