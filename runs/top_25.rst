@@ -73,7 +73,7 @@ The sign-off command ran on this layout in parts, from 02:58 on 2026-12-26, each
   Clocks 16 of 16, sdc 21 of 21, constrained 19 of 19 and exceptions 3 of 3 passed in the same run. It timed 67,589 endpoints, 15,911 of them under the 13 exceptions.
 
 - ``--only lvs,grid,macros,antenna,routing -j 2`` (from 05:05): lvs passed 7 of 7 (the GDS's metal and vias traced to every pin; the SRAMs and the tile traced to their pins), grid 7 of 7; antenna is not applicable, since the kit has no antenna rules. The routing check runs OpenROAD's router checker in vertical strips of about 40 um across the die, and had checked 6 of about 23 strips by 07:30; it and macros had no verdict at landing. Its strip reports so far hold 113 raw markers, where the layout tool's router check reads none: 57 Lef58EolKeepOut, 25 Min Width (most of them 24 x 17 nm pieces on M5), 14 Metal Spacing, 9 Corner Spacing and 8 Lef58SpacingEndOfLine, on M1 to M6. The command leaves out the markers at its strips' edges, which the checker gives falsely, and which of these it counts was not known at landing. They were read here and not traced.
-- ``--only drc -j 6`` (from 03:38): the command cut 1,296 of the die's 6,480 windows of 10 um (03:38 to 04:32) and judged them at about 5 to 7 a minute; 1,162 had been judged at 07:29, with no verdict yet.
+- ``--only drc -j 6`` (from 03:38): the command cut 1,296 of the die's 6,480 windows of 10 um (03:38 to 04:32) and judged them at about 5 to 7 a minute, ending at 07:56: OPEN, 3 of 5 items pass, and only the two tool rows fail. M4.S.2 has 1,116 markers, first at (45.19, 145.02) um (1,044 on top_21), and M4.W.5 has 4 at (530.39, 354.35) um, the place of top_21's. 760,332 markers lie in the 15 rules that stock blocks break too, which the command does not judge. The project's recheck script was not run on these window files, so the tool rows rest on top_16's recheck.
 - IR drop (``power,ir``) was not run on top_25: the parts above took the machine's memory (swap up to 32 GB). Top_25's grid is top_21's, on which the drop read 2.58% against 2%.
 
 Memory and time
