@@ -235,15 +235,17 @@ Power grid
      - straps 0.12 um, pitch 5.4 um, also over each SRAM
    * - M6
      -
-     - straps 0.288 um, pitch 7.2 um, joined to the tiles' M5 pins
+     - straps 0.288 um, pitch 7.2 um, and 3.6 um over each tile, joined to the tiles' M5 pins
    * - M7
      -
-     - straps 0.544 um, pitch 14.4 um
+     - straps 0.544 um, pitch 14.4 um, and 7.2 um over each tile
    * - M8, M9
      -
      - mesh 1.6 um, pitch 12.6 um, supply pins on M9
 
 We assume a flip-chip bump array over the block with 16 um pads on a 50.4 um grid for each rail, the VDD and VSS grids offset by 25.2 um in both directions, every pad landing on an M9 strap of its own net. The drop analysis is fed at points 4 um apart on each M9 strap under a pad (``make bumps-top`` writes them for sign-off). The top keeps 2% of the supply for its own drop and the tile 1%. The tile's abstract gives its supply pins as the M5 straps alone, since the top lands on nothing else and a drop analysis at the top puts a block's whole current on the lowest layer of its supply pin.
+
+Each tile draws 36 mA, and sign-off's drop analysis puts that current on one node of the tile's pins, near its centre. With the top's pitches over the tiles that node read 18 mV on top_21 while the cells beside the tiles read 11 mV at most. Each tile therefore has a grid of its own with half the top's M6 and M7 pitches, in line with the top's straps. Halving those pitches over the whole die took tracks from the slope stream's wires and missed setup at the ingress by 24 ps (run top_26), so the channels between the tiles keep the wider pitches.
 
 The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um and those between M8 and M9 0.114 um, because the default arrays break the via spacing and GDS wire rules of the kit. M8 and M9 get resistances of 8.4 and 8.9 mohm per square in the flow, since the platform gives them none.
 

@@ -30,9 +30,29 @@ proc top_grid {m5_pitch m6_pitch m7_pitch m89_pitch} {
   # The default V8 arrays break the GDS wire rules; 0.114 um cuts pass.
   add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-  # Tiles: supply pins on M5, joined by the M6 straps that cross them
-  define_pdn_grid -name tiles -voltage_domains CORE -macro -cells seaspray_tile -halo 0
-  add_pdn_connect -grid tiles -layers {M5 M6}
+  # Tiles: supply pins on M5, joined by M6 straps. A drop analysis hangs a tile's whole
+  # current on one node of its pins, so each tile has a grid of its own with half the
+  # top's M6 and M7 pitches, in line with the top's straps. The channels between the
+  # tiles keep the top's pitches.
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "seaspray_tile"} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set tile_x [expr {double([$box xMin]) / $micron}]
+    set tile_y [expr {double([$box yMin]) / $micron}]
+    set tile_m6_pitch [expr {$m6_pitch / 2.0}]
+    set tile_m7_pitch [expr {$m7_pitch / 2.0}]
+    set m6_offset [expr {fmod(2.0 - $tile_y + 1000 * $tile_m6_pitch, $tile_m6_pitch)}]
+    set m7_offset [expr {fmod(4.0 - $tile_x + 1000 * $tile_m7_pitch, $tile_m7_pitch)}]
+    define_pdn_grid -name tile_$name -voltage_domains CORE -macro -instances $name -halo 0
+    add_pdn_stripe -grid tile_$name -layer M6 -width 0.288 -spacing 0.096 -pitch $tile_m6_pitch -offset $m6_offset
+    add_pdn_stripe -grid tile_$name -layer M7 -width 0.544 -spacing 0.192 -pitch $tile_m7_pitch -offset $m7_offset
+    add_pdn_connect -grid tile_$name -layers {M5 M6}
+    add_pdn_connect -grid tile_$name -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid tile_$name -layers {M7 M8}
+  }
 
   # SRAMs: supply pins on M4, joined by M5 straps over each macro
   define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x256 fakeregfile_128x64} -halo $macro_halo
