@@ -17,7 +17,9 @@ keep_tree_layers
 # Clock ports are left to the trees, and the test mode ports are held constant in every
 # mode that sign-off times.
 set exempt_ports {clk hclk scan_en test_mode}
-set input_buffer BUFx2_ASAP7_75t_L
+# A mended input takes its logic loads behind the new buffer on a path that has already
+# been closed, so the buffer is a fast one (top_26: a BUFx2 cost slope_last 34 ps).
+set input_buffer BUFx4f_ASAP7_75t_SL
 set output_buffer BUFx12f_ASAP7_75t_L
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
