@@ -18,7 +18,7 @@ TOP_SYNTH = build/synth/seaspray_top
 .PHONY: synth-tile floorplan-tile pdn-tile place-tile cts-tile groute-tile route-tile eco-tile final-tile views-tile
 .PHONY: picture-tile route-picture-tile check-tile signoff-tile
 .PHONY: synth-top floorplan-top pdn-top place-top route-trial-top cts-top check-clock-top route-trial-cts-top
-.PHONY: groute-top route-top eco-top ports-top hold-top final-top bumps-top picture-top route-picture-top check-top grid-trial-top views-top handoff-top
+.PHONY: drop-estimate-top groute-top route-top eco-top ports-top hold-top final-top bumps-top picture-top route-picture-top check-top grid-trial-top views-top handoff-top
 .PHONY: early-tile early-top ci-layout ci-equivalence
 
 all: tile top
@@ -166,12 +166,32 @@ GRID_NAME = trial
 GRID_MACRO_MW =
 # Pads of VDD for the solver (bumps.py's third file); empty feeds it over the M9 straps
 GRID_VSRC =
+# File for the DEF with the trial grid, for drop-estimate-top; empty writes none
+GRID_DEF =
 grid-trial-top:
 	mkdir -p $(TOP)/grid_trial/$(GRID_NAME)
-	$(call layout_with,GRID_STAGE=$(GRID_STAGE) GRID_PITCHES="$(GRID_PITCHES)" GRID_OUT=$(TOP)/grid_trial/$(GRID_NAME) GRID_MACRO_MW="$(GRID_MACRO_MW)" GRID_VSRC="$(GRID_VSRC)",flow/checks/grid_trial.tcl,$(TOP)/grid_trial/$(GRID_NAME)/trial.log)
+	$(call layout_with,GRID_STAGE=$(GRID_STAGE) GRID_PITCHES="$(GRID_PITCHES)" GRID_OUT=$(TOP)/grid_trial/$(GRID_NAME) GRID_MACRO_MW="$(GRID_MACRO_MW)" GRID_VSRC="$(GRID_VSRC)" GRID_DEF="$(GRID_DEF)",flow/checks/grid_trial.tcl,$(TOP)/grid_trial/$(GRID_NAME)/trial.log)
 	$(PYTHON_EXE) flow/checks/grid_map.py $(TOP)/grid_trial/$(GRID_NAME)/vdd.csv 0.7 > $(TOP)/grid_trial/$(GRID_NAME)/map.txt
 	rm -f $(TOP)/grid_trial/$(GRID_NAME)/vdd.csv
 	head -1 $(TOP)/grid_trial/$(GRID_NAME)/map.txt
+
+# Static drop on VDD by OpenROAD at the planned bumps, on the final DEF or a grid trial's:
+# make drop-estimate-top DROP_NAME=N DROP_DEF=FILE (about 30 minutes and 27 GB at six threads)
+DROP_NAME = final
+DROP_DEF = $(TOP)/final.def
+DROP_THREADS = 6
+# The tile's power is its own sign-off run's, the SRAMs' the specification's
+DROP_MACRO_MW = seaspray_tile 25.51 fakeram_256x128 2.5 fakeram7_256x256 4.0 fakeregfile_128x64 1.5
+DROP_DIR = $(TOP)/drop/$(DROP_NAME)
+drop-estimate-top:
+	mkdir -p $(DROP_DIR)
+	python3 flow/seaspray_top/bumps.py $(DROP_DEF) $(DROP_DIR)/bumps.toml $(DROP_DIR)/vdd.vsrc
+	env DEF=$(DROP_DEF) LEFS="$(TOP_GDS_LEFS)" VSRC=$(DROP_DIR)/vdd.vsrc MACRO_MW="$(DROP_MACRO_MW)" OUT=$(DROP_DIR) \
+	  $(STAGE_TIME) -o $(DROP_DIR)/estimate.log openroad -no_splash -threads $(DROP_THREADS) -exit flow/checks/drop_estimate.tcl \
+	  > $(DROP_DIR)/estimate.log 2>&1 || { tail -20 $(DROP_DIR)/estimate.log; exit 1; }
+	$(PYTHON_EXE) flow/checks/grid_map.py $(DROP_DIR)/vdd.csv 0.7 > $(DROP_DIR)/map.txt
+	rm -f $(DROP_DIR)/vdd.csv
+	head -1 $(DROP_DIR)/map.txt
 
 check-clock-top: $(TOP)/cts.odb
 	$(call layout_with,STAGE=cts,flow/checks/clock_skew.tcl,$(TOP)/cts_clock_skew.log)

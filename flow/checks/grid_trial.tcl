@@ -30,6 +30,10 @@ foreach name {VDD VSS} {
   }
 }
 top_grid {*}$pitches
+# GRID_DEF, optional: the DEF with the new grid, for flow/checks/drop_estimate.tcl
+if {[info exists ::env(GRID_DEF)] && $::env(GRID_DEF) ne ""} {
+  write_def $::env(GRID_DEF)
+}
 # GRID_MACRO_MW, optional: pairs of a macro's master and its power in mW, given to every
 # instance of it (the tile's timing view carries no power, so without it the solver sees
 # the tiles draw next to nothing).
