@@ -103,3 +103,11 @@ top_24,detailed route,-13.5,-241.3,5.6,0,0,
 top_24,routed ECO,7.5,0.0,9.5,0,0,297950
 top_25,hold stage,9.3,0.0,8.3,0,0,
 top_25,final,7.4,0.0,9.5,0,0,297950
+top_26,placement,-30.5,-49.3,-0.8,,not routed,293589
+top_26,clock tree,-38.2,-1588.2,1.3,,not routed,295180
+top_26,global route,-1.6,-1.6,6.7,0,not routed,296893
+top_26,detailed route,-10.0,-116.4,-0.3,0,0,
+top_26,routed ECO,18.6,0.0,8.8,0,0,
+top_26,port stage,-0.5,-0.5,8.8,0,0,
+top_26,hold stage,6.4,,6.8,0,0,
+top_26,final,-0.5,-0.5,8.8,0,0,297361
