@@ -92,6 +92,14 @@ The port stage mended ``slope_last``, whose logic loads the placement's repair h
 
 Timings: floorplan to GDS 41 minutes beside other runs, the port stage onwards 13 minutes.
 
+The project's drop estimate on top_26's own final DEF (``make drop-estimate-top``, 13:28 to 14:04, 2,143 s and 23 GB at six threads) reads 11.9 mV, 1.70%, at ``clkbuf_leaf_24_clock_net_registers_north_2_hub`` (545.2, 422.6) um, and 11 mV at most at the tiles' nodes:
+
+.. code-block:: text
+
+   worst 11.9 mV (1.70%) at clkbuf_leaf_24_clock_net_registers_north_2_hub (545.2, 422.6) um
+   Total power      : 6.20e-01 W
+   Worstcase IR drop: 1.19e-02 V
+
 The routing check
 -----------------
 
@@ -103,5 +111,4 @@ Not run
 -------
 
 - Sign-off on top_26, apart from ``--only power,ir``, which was running when this record was written. Slack, the routing check, DRC and the other checks have not run on this layout.
-- The project's drop estimate (``make drop-estimate-top``) on top_26's own final DEF was running when this record was written; the figures above rest on the trials.
 - DRC on the rebuild: the tool rows for M4.S.2 and M4.W.5 were not tried again this session.
