@@ -105,10 +105,10 @@ The routing check
 
 Sign-off's routing check had never finished on the top. Before running it again, OpenROAD's router checker (``drt::check_drc``) ran over the rebuilt top_25's final DEF in 23 strips, in scratch sessions of up to 12 GB. It reported 2,120 distinct markers (1,291 Lef58EolKeepOut, 277 Metal Spacing, 249 Lef58SpacingEndOfLine, 170 Corner Spacing, 133 Min Width). Every one lies within 45 nm of the outer edge of one of the checker's own tiles (3.99 um), where it reads a via pad or a patch without its neighbours, and none came back when the checker ran again on a box 10 nm larger than the marker. Two faults drawn into a copy of one window (an M5 patch 12 nm from another net, a 24 x 10 nm sliver) did come back on that recheck. The router's own check reads 0 violations at every routed stage. Sign-off leaves such edge markers out, by its own description.
 
-Sign-off's ``--only routing,macros`` on the rebuilt top_25 started at 11:34, one job, and was still working through its strips when this record was written.
+Sign-off's ``--only routing,macros`` on the rebuilt top_25 started at 11:34, one job. Macros passed 19 of 19 at 13:19. The routing check went once over the die in strips by 14:01 and then began a second pass with other strips, which was still running when this record was written.
 
 Not run
 -------
 
-- Sign-off on top_26, apart from ``--only power,ir``, which was running when this record was written. Slack, the routing check, DRC and the other checks have not run on this layout.
+- Sign-off on top_26 apart from the early check of its placement (5 of 5 passed, 13:29 to 13:35) and power (4 of 4 passed). Its drop (from 13:25) and ``--only slack,electrical`` (from 14:09, one job) were running when this record was written. The routing check, DRC and the other checks have not run on this layout.
 - DRC on the rebuild: the tool rows for M4.S.2 and M4.W.5 were not tried again this session.
