@@ -92,6 +92,8 @@ The port stage mended ``slope_last``, whose logic loads the placement's repair h
 
 Timings: floorplan to GDS 41 minutes beside other runs, the port stage onwards 13 minutes.
 
+Sign-off's drop on top_26 (``--only power,ir``, 13:25 to 15:53, after the tile's own run) passes on both nets: 1.74% on VDD (12.1 mV at ``u_tile_06``) and 1.45% on VSS (10.1 mV at ``u_tile_12``), at 570.95 mW with each tile at its own run's 25.51 mW. Its only failure was the pending row of the former miss, now removed. The project's estimate below read 11.9 mV on VDD, 0.2 mV under sign-off.
+
 The project's drop estimate on top_26's own final DEF (``make drop-estimate-top``, 13:28 to 14:04, 2,143 s and 23 GB at six threads) reads 11.9 mV, 1.70%, at ``clkbuf_leaf_24_clock_net_registers_north_2_hub`` (545.2, 422.6) um, and 11 mV at most at the tiles' nodes:
 
 .. code-block:: text
@@ -110,5 +112,5 @@ Sign-off's ``--only routing,macros`` on the rebuilt top_25 started at 11:34, one
 Not run
 -------
 
-- Sign-off on top_26 apart from the early check of its placement (5 of 5 passed, 13:29 to 13:35) and power (4 of 4 passed). Its drop (from 13:25) and ``--only slack,electrical`` (from 14:09, one job) were running when this record was written. The routing check, DRC and the other checks have not run on this layout.
+- Sign-off on top_26 apart from the early check of its placement (5 of 5 passed, 13:29 to 13:35), power (4 of 4) and the drop. ``--only slack,electrical`` (14:09 to 15:53, one job) gave no verdict: the out-of-memory killer ended its SS session, with the drop run and the routing check beside it. The routing check, DRC and the other checks have not run on this layout.
 - DRC on the rebuild: the tool rows for M4.S.2 and M4.W.5 were not tried again this session.
