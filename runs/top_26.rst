@@ -107,7 +107,7 @@ The routing check
 
 Sign-off's routing check had never finished on the top. Before running it again, OpenROAD's router checker (``drt::check_drc``) ran over the rebuilt top_25's final DEF in 23 strips, in scratch sessions of up to 12 GB. It reported 2,120 distinct markers (1,291 Lef58EolKeepOut, 277 Metal Spacing, 249 Lef58SpacingEndOfLine, 170 Corner Spacing, 133 Min Width). Every one lies within 45 nm of the outer edge of one of the checker's own tiles (3.99 um), where it reads a via pad or a patch without its neighbours, and none came back when the checker ran again on a box 10 nm larger than the marker. Two faults drawn into a copy of one window (an M5 patch 12 nm from another net, a 24 x 10 nm sliver) did come back on that recheck. The router's own check reads 0 violations at every routed stage. Sign-off leaves such edge markers out, by its own description.
 
-Sign-off's ``--only routing,macros`` on the rebuilt top_25 started at 11:34, one job. Macros passed 19 of 19 at 13:19. The routing check went once over the die in strips by 14:01 and then began a second pass with other strips, which was still running when this record was written.
+Sign-off's ``--only routing,macros`` on the rebuilt top_25 ran from 11:34 to 15:48, one job. Macros passed 19 of 19. The routing check went over the die in strips twice, with two sizes of the checker's tiles, and gave the top its first verdict: 0 rule violations, 0 opens among 144,895 signal nets, 0 shorts, nothing outside the die or above M7. Its one failure was the pending row of the unfinished check, now removed. It has not run on top_26, whose router check also reads 0 violations.
 
 Not run
 -------
